@@ -1,0 +1,873 @@
+Jonkoping-ULM specification
+===========================
+
+Jonkoping-ULM (block and top module ``ulm``) is the unified local memory of
+one quarter of a GPU compute unit. It serves 16 lanes from one pool of
+sixteen SRAM banks, and the pool is divided among registers, shared memory
+and an L1 cache each time a workgroup is dispatched instead of at design
+time. The block is flat, in ASAP7, with about 50,000 cells, 16
+``fakeregfile_128x64`` macros and one clock ``clk`` at 1.067 GHz (937 ps).
+It is placed 64 times in the GPU, which is why its area matters so much.
+
+What each port does, cycle by cycle, is fixed in the interface
+specification. This page explains the design behind it, for someone who is
+about to work on the block.
+
+The design takes four ideas from "Unifying Primary Cache, Scratch, and
+Register File Memories in a Throughput Processor". Cache lines span all
+banks, the cache does one tag lookup per cycle, and each bank serves one
+access per cycle, so each extra access to a bank costs a cycle (Section
+2.1). Registers are spread across the same banks as the cache and shared
+memory, register accesses go first when they meet other accesses at a bank,
+and the cache is write-through (Section 4).
+
+The pool
+--------
+
+The pool is 16 instances of ``fakeregfile_128x64``. Each has 128 rows of 64
+bits, one read port clocked by ``rclk``, one write port clocked by ``wclk``
+and a write mask with one bit for each data bit. A pool row is the same row
+of all 16 banks, 128 bytes, so the pool has 128 rows and holds 16 KB. The
+units address the pool by row, bank and half, where half 0 is bits 31:0 and
+half 1 is bits 63:32 of a bank word.
+
+The mapping of registers, shared memory and cache lines onto rows, banks and
+halves is given in the interface specification (storage and address
+mapping). The examples below show how it works out.
+
+Registers
+^^^^^^^^^
+
+A register row holds 16 lanes of 32 bits, which is half a pool row. Even
+register rows use banks 0 to 7 and odd register rows use banks 8 to 15, so
+two reads of one cycle that fall in opposite halves use all 16 banks without
+a conflict. Lanes 2k and 2k+1 are the two halves of one bank word, in bank k
+for an even row and bank k+8 for an odd row. This keeps each lane pair's data
+inside one macro pair of the floorplan.
+
+For example, take a slot whose register segment starts at pool row 20, and
+lane 5 of register row 13. Row 13 is odd and ``r[7:1]`` is 6, so the data is
+in pool row 26, in banks 8 to 15. Lane 5 has ``l[3:1]`` = 2 and ``l[0]`` = 1,
+so it is bank 10, half 1.
+
+Shared memory
+^^^^^^^^^^^^^
+
+A shared-memory word goes to the bank given by the low address bits, so
+sixteen consecutive words lie in sixteen different banks and a stride-one
+access from 16 lanes is served in one access. With the shared segment at
+pool row 40, byte address ``0x1E8`` is in row 43, bank 10, half 1. A second
+lane at ``0x5E8`` also needs bank 10, half 1, but in row 51. Both lanes need
+bank 10 in different rows, which is a bank conflict, so the request takes two
+accesses. Two lanes that fall in the same bank and the same row are served
+together.
+
+Cache lines
+^^^^^^^^^^^
+
+A cache line is one whole pool row. Tag entry i owns row 127 - i, and the 32
+words of the line are spread over all 16 banks, so all lanes of a line are
+read in one access. For example, global address ``0x8000_1234`` has the tag
+``0x100_0024`` (``addr[31:7]``) and byte offset ``0x34``, which is bank 13,
+half 0. If entry 5 holds the line, the word is in row 122. Fill beat b
+carries bytes 32b to 32b+31, which are half ``b[1]`` of banks ``8*b[0]`` to
+``8*b[0]+7``, so each beat writes one half of eight banks. The word of the
+example arrives in beat 1.
+
+How the pool is shared
+^^^^^^^^^^^^^^^^^^^^^^
+
+Workgroup segments are packed from row 0 upwards, each slot's register
+segment followed by its shared segment. The cache takes rows from row 127
+downwards. The rows in between are free. The number of active tag entries is
+
+   n = min(limit, ``TAG_ENTRIES``, 128 - top)
+
+where limit is the configured cache line limit and top is the first row
+above the packed segments. Segments end at row 126 at the highest, so n is
+at least 1 and row 127 (entry 0) always belongs to the cache. A global load
+can therefore always be served.
+
+Here is the pool after reset with ``TAG_ENTRIES`` = 64, once slot 0 has been
+given 10 register rows and 4 shared rows and slot 1 has been given 20
+register rows and no shared rows.
+
+=========== ==========================================
+pool rows   contents
+=========== ==========================================
+0 to 9      slot 0 registers (register rows 0 to 19)
+10 to 13    slot 0 shared memory (bytes 0 to 511)
+14 to 33    slot 1 registers (register rows 0 to 39)
+34 to 63    free
+64 to 127   cache, entries 63 down to 0
+=========== ==========================================
+
+Units
+-----
+
+========================= ========================= =====================================================
+unit                      module                    job
+========================= ========================= =====================================================
+segment allocator         ``ulm_alloc``             takes dispatcher packets, keeps the slot table,
+                                                    clears new segments, shrinks the cache when a
+                                                    segment needs its rows and compacts the pool after a
+                                                    release
+address remapping         ``ulm_remap``             turns a slot and register row, or 16 lane addresses,
+                                                    into row, bank and half, with limit checks
+bank arbiter              ``ulm_arbiter``           grants each bank's read port and write port for one
+                                                    cycle
+request crossbar          ``ulm_req_xbar``          steers address, write data and half mask of each
+                                                    winner into the bank's request register
+return crossbar           ``ulm_ret_xbar``          steers bank read data to the two collector read rows
+                                                    (a half select for each lane pair), to the LSU lanes
+                                                    (a 32-to-1 word select for each lane) and back into
+                                                    the write data of a compaction copy
+cache tags                ``ulm_tags``              ``TAG_ENTRIES`` tags in flops, fully associative, one
+                                                    lookup per cycle, victim choice
+fill path                 ``ulm_fill``              two-line fill buffer, beat writes into the line's row,
+                                                    fill credits
+banks                     ``ulm_bank``              wrapper of one ``fakeregfile_128x64``, 16 instances
+collector port            ``ulm_oc_port``           input registers, the register pipe's ``ready``,
+                                                    response assembly for the collectors
+LSU sequencer             ``ulm_lsu_seq``           one LSU request at a time, lane conflict replay, one
+                                                    cache line per cycle, responses in order
+L2 port                   ``ulm_l2_port``           miss and store requests under credits, link state
+clock gate                ``ulm_clock_gate``        wrapper of the kit's integrated clock gate
+========================= ========================= =====================================================
+
+Pipeline
+--------
+
+All accesses to the pool pass the same five stages, one cycle each.
+
+===== ===== =================================================================
+stage name  work
+===== ===== =================================================================
+P0    IN    request captured in the port's input register
+P1    MAP   slot table lookup, base plus offset, limit check, moved-pointer
+            check. The LSU sequencer also compares its lanes pairwise (same
+            bank, same row) and looks up the cache tags
+P2    ARB   bank arbitration. The request crossbar loads each granted bank's
+            request register (read and write address, write data, half mask,
+            enables)
+P3    MEM   the request registers drive the macro pins, and the macros
+            capture them at the end of the cycle
+P4    RET   read data leaves the macros, passes the return crossbar and is
+            captured in the output registers
+===== ===== =================================================================
+
+A register read accepted in cycle 0 goes through the stages as follows.
+
+===== ====== =====================================================================
+cycle stage  what happens
+===== ====== =====================================================================
+0     P0     ``oc_rd0_valid`` and ``oc_rd0_ready`` are high, and the request is
+             captured at the end of the cycle
+1     P1     the slot table gives the register base, the row is base plus
+             ``r[7:1]``, and the limit is checked
+2     P2     the read wins the eight banks of its half, and their request
+             registers are loaded
+3     P3     the macros capture the read address at the end of the cycle
+4     P4     the data leaves the macros about 218 ps after the edge, passes the
+             half select of each lane pair and is captured in the output register
+5            ``oc_rdata0_valid`` is high with the data
+===== ====== =====================================================================
+
+An access that waits in P2 must not keep a stale mapping. The LSU
+sequencer keeps its request in P1 and reloads the P2 register from the P1
+logic in each cycle, so each of its attempts uses the current slot table,
+moved pointer and tags. In the register pipe, the only mapping that can
+change under a waiting entry is the moved pointer of a segment being
+compacted, and the redirect rewrites the entry's row when that happens (see
+`Compaction copy`_). A release waits until the slot's accesses have been
+granted (see `Release`_).
+
+Why seven cycles hold
+^^^^^^^^^^^^^^^^^^^^^
+
+The collectors are built for a read without bank conflicts that returns
+within seven cycles. Unstalled, a read returns in cycle 5, so two lost
+cycles fit. The register pipe gives the banks' read ports to register reads
+first, so a read can only lose cycles to the events in the table below.
+
+============================================== =======================================
+event                                          cost to a read in flight
+============================================== =======================================
+forced grant of an LSU read, fill beat, LSU    one cycle at most
+store or clear write
+compaction copy, forced or not (its read and   one cycle for the read, and one more for
+its reserved write two cycles later)           requests behind a write that meets the
+                                               reserved ports
+same-half read pair or same-row read and       none, because ``ready`` falls in the
+write, accepted in an earlier cycle            next cycle (see `Register pipe`_)
+the read's own same-half pair (read port 1)    one cycle, outside the guarantee
+============================================== =======================================
+
+At most one forced grant or copy falls in any eight cycles. A read spends
+at most four cycles between acceptance and its grant, so it meets at most one
+such event, loses at most two cycles and returns in cycle 7 at the latest.
+The pipeline model checks this bound, and the model page says which stalls
+and bypasses it includes.
+
+Arbitration and ordering
+------------------------
+
+Each bank's read port and write port are granted separately in each cycle.
+The priorities are below, highest first.
+
+=========== ===================================================================
+port        requesters
+=========== ===================================================================
+read        register reads, LSU reads, the compaction copy's read (all 16 banks
+            at once)
+write       a copy's reserved write (all 16 banks, in the cycle it reserved),
+            the register write, fill beats (eight banks, one half each), LSU
+            stores, clear writes of the allocator (all 16 banks)
+=========== ===================================================================
+
+Same-row rule
+^^^^^^^^^^^^^
+
+The macros are never asked to read and write one row of one bank on the same
+edge, because their views define no result for it. When a read and a write
+of the same bank and row would be granted in one cycle, the younger of the
+two waits one cycle. Age is the order of acceptance at the ports, and the
+reads accepted in one cycle are older than the write of that cycle. Inside
+the block this can happen only in two places. A register read and register
+write of the same row accepted together make the write wait. A compaction
+copy's read of row X is not granted in a cycle in which any write to row X is
+granted. Fill beats and clear writes go to rows that no read can reach at
+that time. The simulation model of the macro stops with an error on a read
+and a write of one row on one edge.
+
+Register pipe
+^^^^^^^^^^^^^
+
+The two read ports and the write port of the collectors share one register
+pipe. The reads and the write accepted in one cycle form one entry, and
+entries pass P1 and P2 in acceptance order. Each access of an entry is
+granted on its own, the write is not granted before both reads of its
+entry, and an entry leaves P2 once all of its accesses have been granted.
+Nothing behind an entry moves while it waits, so register accesses are
+performed in acceptance order.
+
+When both reads of an entry fall in the same half, the read on port 1 waits
+one cycle. When a read and the write of one entry name the same register row
+of the same slot, the write waits one cycle.
+
+``ready`` of the three collector ports is one register, and it is low in two
+cases:
+
+- In a cycle in which the P2 entry will stay in P2 while the input register
+  holds a request. The port then needs no skid entry. Such a stall is
+  known one cycle ahead, because forced grants are decided a cycle early and
+  the copy's reservation and the entry in P2 are held in registers.
+- In the cycle after accepting an entry that will stall (two reads in one
+  half, or a read and a write of one register row). The stall then finds an
+  empty input register and delays no request accepted after it.
+
+Without the second case a conflict-free read accepted one cycle after a
+same-half pair loses a cycle to that pair, and a copy in the same window then
+pushes it to cycle 8. The sustained mix has no such entries, so ``ready``
+stays high and the mix runs at full rate.
+
+Forced grants
+^^^^^^^^^^^^^
+
+Three requesters sit below the register pipe: the LSU, the fill path and the
+allocator. The allocator's copies and clear writes share one place, because
+an allocation waits for compaction and the two never run together. A
+requester that has lost four cycles in a row asks for a forced grant. One
+rotating pointer serves the requesters that ask, and at most one forced grant
+is given in any eight cycles. The arbiter decides each forced grant at least
+one cycle ahead, from registered loss counts, so the collector port learns
+of the stall in time to lower ``ready``.
+
+A copy's read takes the same allowance whether it was forced or won on
+priority, and it counts together with its reserved write two cycles later.
+Without this, copies that win on priority in cycles with no register read
+would each stall the register pipe with their reserved write, which no limit
+covers. A copy's read that was not forced is also granted only when no
+requester is waiting for a forced grant, so that it cannot use up the
+allowance of a requester that is starving. A requester that starts to lose
+therefore gets a grant within 28 cycles (four lost cycles and three turns of
+eight cycles).
+
+LSU front end
+^^^^^^^^^^^^^
+
+The LSU port takes one request at a time into the sequencer, while its input
+register can already take the next one. A conflict-free shared access is
+issued in the first cycle whose bank ports it wins. The sustained mix is two
+register reads in opposite halves, one register write and one conflict-free
+16-lane shared access every two cycles. With a shared load it uses every read
+port over the two cycles, and the register write takes eight of the 32 write
+port slots.
+
+For a shared access, the sequencer compares all lanes pairwise in P1. In each
+access it serves, for each bank, the row of the lowest active lane that
+needs that bank, together with the other lanes that need the same row. The other
+lanes are replayed in the next cycle. A global load looks up one cache line
+per cycle, and the lanes of a line that hits are read in one access and
+retired together. A request with any active lane out of range makes no
+access.
+
+Compaction copy
+---------------
+
+After a release, every segment above the freed rows moves down, the lowest
+segment first, until the segments are packed from row 0 again. A segment
+moves row by row in increasing offset order, so the destination row Y is
+always free or has already been copied. The moved workgroup keeps running
+during the move.
+
+A copy of pool row X to row Y (Y below X) needs no row buffer, because the
+data goes from the macro outputs straight into the same banks' write request
+registers.
+
+======= ==========================================================================
+cycle   copy of row X to row Y
+======= ==========================================================================
+c       the copy's read of X is granted in all 16 banks
+c+1     the macros read row X at the end of the cycle
+c+2     the data leaves the macros and is loaded into the write request registers
+        of all 16 banks, on the write ports reserved in cycle c. The moved count
+        of the segment goes up by one at the end of the cycle
+c+3     the macros write row Y at the end of the cycle, and the redirect is
+        active for this one cycle
+======= ==========================================================================
+
+The rules around it are the following.
+
+- The copy's read is granted only in a cycle in which no write to row X is
+  granted.
+- If any write to row X (a register write or an LSU shared store) is granted
+  in c+1, that write missed the copy's read. The copy's write in c+2 is then
+  cancelled, its reservation is released, the moved count stays and the row
+  is copied again later. The write to X goes ahead without a stall.
+- In c+2 the reservation holds all 16 write ports. A register write that
+  needs a write port in that cycle waits one cycle.
+- Each moving segment has an old base, a new base and a moved count k.
+  Offsets below k use the new base and the others use the old base.
+- The P1 logic in c+2 still used the old count. In c+3 the arbiter therefore
+  redirects any access whose row is the just-moved X to Y, using a
+  one-entry redirect register. The new row replaces the one held in P2, so
+  an access that keeps waiting after c+3 stays on row Y.
+
+Here is a worked example. A register segment moves down two rows, from base
+9 to base 7, and the copy of offset 1 (row 10 to row 8) has its read granted
+in cycle c. The register pipe holds a read-only entry accepted in cycle c and
+a write W to a register of offset 1 accepted in cycle c+1.
+
+======= ============================== ==== =====================================
+cycle   copy                           k    write W (accepted in c+1)
+======= ============================== ==== =====================================
+c       read of row 10 granted         1
+c+1     row 10 read                    1    accepted
+c+2     data into the write request    1    P1 with k = 1, so W is mapped to
+        registers, k goes to 2 at the       row 10
+        end of the cycle
+c+3     row 8 written                  2    P2 with row 10, redirected to row 8
+                                            and granted
+c+4                                    2    row 8 written after the copy
+======= ============================== ==== =====================================
+
+Without the redirect, W would update row 10 after its data had been copied,
+and later reads of offset 1 would find the old value in row 8. A write
+accepted in cycle c instead reaches P2 in c+2, waits there for the reserved
+ports, and is redirected to row 8 in c+3. A write to row 10 granted in
+c+1 cancels the copy of that row. A read of row 8 granted in c+3 reads at the
+end of c+4, after the copy's write at the end of c+3. The pipeline model on
+the model page checks the reservation, the cancel rule and the redirect
+together.
+
+Cache
+-----
+
+The cache holds up to n lines (see `How the pool is shared`_), tagged by
+``addr[31:7]``, fully associative, with one lookup per cycle. It is
+write-through and allocates on global loads only. ``TAG_ENTRIES`` is 64 in
+the first synthesis and is then set between 32 and 64 (see `Cells`_).
+
+Tag entries
+^^^^^^^^^^^
+
+============ ====================================================================
+state        meaning
+============ ====================================================================
+invalid      holds no line
+pending      a miss request has been sent, and the fill has not been written yet
+valid        holds the line
+============ ====================================================================
+
+A pending entry can also carry a drop-on-fill bit, set by an invalidate or a
+shrink. Its fill is still accepted and written, but it leaves the entry
+invalid. A load that was waiting for that line looks it up again, misses and
+fetches the line afresh.
+
+Misses and fills
+^^^^^^^^^^^^^^^^
+
+On a miss, the victim is the next entry in round-robin order among the active
+entries that are not pending. If all active entries are pending, the miss
+waits. The block sends a miss request that names the entry and the line
+address, using one request credit, and the entry becomes pending. The load
+waits at the head of the LSU sequencer until its fill has been written, then
+looks the line up again. Because the lanes of each line retire as soon as
+that line hits, a load that spans two lines completes even when the cache has
+only one row.
+
+The fill buffer holds two lines. Beats are buffered and each is written into
+the line's row as a write requester (eight banks, one half each). Once all
+four beats of a line are written, the entry becomes valid (or invalid, if
+drop-on-fill is set), the fill buffer entry is freed and ``l2_fill_credit``
+pulses.
+
+Stores
+^^^^^^
+
+A global store looks up one line per cycle. The active lanes whose line is
+valid are written into the line's row, and each active lane gets one L2
+store request, in lane order. A store to a line whose fill is pending waits
+until the fill has been written. Misses and store requests leave the block
+in the order in which the LSU requests were accepted.
+
+Invalidate, shrink and growth
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An invalidate clears all valid entries and sets drop-on-fill on each pending
+entry. It completes once no entry is valid.
+
+The cache shrinks when an allocation needs rows or a configure packet lowers
+the limit. The entries that are no longer active are dropped. A valid entry
+becomes invalid at once, and a pending entry gets drop-on-fill. A configure
+packet completes once all entries above the new limit are invalid. The cache
+grows, with the new entries invalid, when compaction lowers the top of the
+segments or a configure packet raises the limit. The message model on the
+model page checks the entry states against the L2 link, including an
+invalidate with a fill in flight.
+
+Allocator
+---------
+
+The slot table has one line for each of the eight slots.
+
+=================== ====== ===================================================
+field               bits   meaning
+=================== ====== ===================================================
+valid               1      slot allocated
+register base       7      first pool row of the register segment
+register rows       7      length of the register segment
+shared base         7      first pool row of the shared segment
+shared rows         7      length of the shared segment
+=================== ====== ===================================================
+
+For the segment that is moving, the allocator also holds its old base, new
+base and moved count, and the redirect register holds the last moved row
+pair.
+
+Allocation
+^^^^^^^^^^
+
+An allocate packet waits until any compaction in progress has finished. It
+fits when top plus the register rows plus the shared rows is at most 127,
+because row 127 stays with the cache. The register segment is placed at top
+and the shared segment right after it. If the new top leaves fewer than n
+rows for the cache, the cache gives up its lowest rows as described under
+`Invalidate, shrink and growth`_. A row whose entry has a pending fill is
+taken only after that fill has landed, because the fill would otherwise
+overwrite the new segment.
+
+The new segments must read zero until written. The allocator therefore
+clears all their rows, one row per cycle, with a write of zeros to all 16
+banks under a full mask. The clear writes are the lowest write requester and
+are forced in the allocator's turn. The first write to a row taken from the cache is
+granted no earlier than one cycle after the first cycle in which its entry no
+longer hits. A global load that hit the line just before then has read the
+row by that time. The completion (``done``) is sent after the last clear
+write has been granted.
+
+Release
+^^^^^^^
+
+A release waits until no access of the slot that was accepted up to and
+including the release's acceptance cycle is still waiting for its P2 grant.
+This covers the register pipe and the LSU sequencer. The slot is then marked
+free, the completion is sent and compaction starts. Without the wait, an
+access accepted before the release but not yet granted would be mapped again
+after the slot was freed and return an error. Accesses accepted after the
+release are out of range.
+
+Configure
+^^^^^^^^^
+
+A configure packet sets the line limit. A limit of 0 is raised to 1 and a
+limit above ``TAG_ENTRIES`` is lowered to ``TAG_ENTRIES``, both with the
+status ``limited``, so the cache always keeps at least one line.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low and resets the whole block. It is
+the compute unit's reset, so the collectors, the LSU and the dispatcher are
+reset with it. All flops that control something are reset. Slots become
+free, tag entries invalid and the fill buffer empty, the line limit returns
+to ``TAG_ENTRIES``, both credit counts go to zero, the forced-grant counters
+and the compaction state are cleared, and all ``ready`` and response
+``valid`` outputs go low. Wide data registers are not reset because a reset valid bit qualifies
+each of them. The macros keep whatever they hold, which is dead once the
+slots are free.
+
+Every clock gate is open while ``rst_n`` is low. The gate enable is the
+functional enable ORed with the inverted ``rst_n``, so a reset of any length,
+even one cycle, reaches the tags, the fill buffer and all other gated
+flops. The four-state simulation checks that no control output is unknown
+after reset.
+
+``rst_n`` goes straight to the flops and the gate enables without a
+register in between, because such a register would leave ``ready`` high in
+the first cycle of reset. The ``ready`` and ``valid`` outputs are registers,
+so they fall one edge after ``rst_n`` is first sampled low. A request
+presented at that edge is lost with the rest of the block's state, like any
+other request that has no response at reset.
+
+L2 link restart
+^^^^^^^^^^^^^^^
+
+The L2 serves all compute units and is not reset with the block, so its
+credit counts would disagree with the block's after a reset in mid-traffic.
+``l2_link_up`` solves this. It is low during reset, rises in the first cycle
+after reset, and the block then grants its two fill credits. While L2 sees
+the link low it holds its counts at zero and drops the block's outstanding
+misses, and the block ignores fills and request credits. The exact sequence
+is in the interface specification (L2 link). The message model on the model
+page checks it with misses and fills in flight.
+
+Clocks, modes and test
+----------------------
+
+There is one clock, ``clk``, and nothing is asynchronous.
+
+====== ============ ================== =================== ============
+mode   period       setup uncertainty  hold uncertainty    ``scan_en``
+====== ============ ================== =================== ============
+func   937 ps       28 ps              8 ps                low
+shift  10 ns        28 ps              8 ps                high
+====== ============ ================== =================== ============
+
+Setup and hold are met at SS (0.63 V, 100 C) with OCV, and hold also at FF.
+The input and output delays are 375 ps for the collector ports (north),
+420 ps for the LSU (south), 470 ps for the dispatcher, reset and test ports
+(west) and 515 ps for L2 (east).
+
+All flops are scan flops, on 32 chains from ``scan_in[i]`` to
+``scan_out[i]``. The chains are stitched by location after placement. In the
+RTL, ``scan_in`` is not read and ``scan_out`` is tied low. The macros are not
+on the chains. While ``scan_en`` is high, the bank wrapper holds ``ren_in``
+and ``wen_in`` low. Shifting then neither reads nor writes a macro, and the
+shifted request registers cannot present a read and a write of one row.
+
+The clock gates are instantiated in the RTL through ``ulm_clock_gate``,
+which wraps ``ICGx1_ASAP7_75t_L`` with ``scan_en`` on its test enable (``SE``).
+They sit on the wide register groups (write data, LSU address and store
+data, output data, tags and the fill buffer). ``scan_en`` opens them during
+shift.
+
+Floorplan and clocking
+----------------------
+
+Outline
+^^^^^^^
+
+The outline is a 2:1 rectangle with its long edges north and south, at a
+starting utilization of 48%. Utilization here is the scan netlist's cell
+area plus the macros' area, over the core area, before the clock tree and
+repairs. From the area estimate under `Area and outline`_ the core is about
+222 um by 111 um at 32 tag entries. The outline is fixed at RTL freeze from
+the measured scan netlist.
+
+Macro row
+^^^^^^^^^
+
+The 16 macros stand in one row across the die, as eight facing pairs, with
+the row's south edge at about y = 56 um, just north of the middle. Each macro
+has all its signal pins on one long side. Pair k holds bank k, mirrored so
+that its pins face east, and bank k+8 with its pins facing west, across a
+5 um routing channel. The pairs stand back to back with 1 um between them
+and run west to east in the order k = 0 to 7. The row is 8 x (2 x 8.36 +
+5) + 7 x 1 = 181 um wide and 33.6 um high, which leaves about 20 um on each
+side. The channels and the gaps beside the macros get placement blockages,
+because rows there would get no tap cells.
+
+::
+
+   north edge: collector pins, lanes 2k and 2k+1 above pair k
+   +--------------------------------------------------------------+
+   |  collector input and output registers, half selects          |
+   |     [0|8] [1|9] [2|10] [3|11] [4|12] [5|13] [6|14] [7|15]     |
+   |  alloc | LSU sequencer, remapping, arbiter,        | tags,    |
+   |        | crossbars, request registers under pairs  | fill     |
+   +--------------------------------------------------------------+
+   south edge: LSU pins, clk at the middle
+
+The band north of the row (about 22 um) holds the collector port registers
+and the half-select muxes, so a register read's return path stays inside its
+pair's column. The wider band south of the row (about 56 um) holds the LSU
+sequencer, remapping, the arbiter, both crossbars' LSU side and the request
+registers of each bank, placed under their pair. The allocator sits at the
+west end of the south band next to the dispatcher pins, and the tags and fill
+path sit at its east end next to the L2 pins. The macros block M1 to M4
+only, so signals cross the row on M5 to M7.
+
+Pins and power
+^^^^^^^^^^^^^^
+
+===== ============================================= ==========
+edge  pins                                          layers
+===== ============================================= ==========
+north operand collectors                            M5, M7
+south load-store unit, ``clk`` at the middle        M5, M7
+west  dispatcher, ``rst_n``, ``scan_en``, scan      M4, M6
+east  L2                                            M4, M6
+===== ============================================= ==========
+
+The collector pins of lanes 2k and 2k+1 lie on the north edge above pair k.
+Signals route up to M7. The power grid uses M1 and M2 rails along the cell
+rows, M5 straps (which also reach the macros' M4 power pins), M6 and M7
+straps, and an M8 and M9 mesh, with the block's supply pins on M9. M8 and M9
+carry power only. Static IR drop must stay within 2% per rail with 1.8 mW in
+each macro.
+
+The block uses LVT cells, and the budgets below assume them. SLVT cells are
+used only where repair needs them, within the specification's 25% of cells.
+
+Clock tree
+^^^^^^^^^^
+
+``clk`` enters at the middle of the south edge. The sinks are all flops and
+the 32 macro clock pins (``rclk`` and ``wclk`` of each bank). The tree's
+targets at SS are 320 ps of insertion delay and a 70 ps spread over all sinks
+together, against the specification's 350 ps and 80 ps, in both modes.
+
+The macro clock pins are taken off the tree before clock tree synthesis and
+joined to it afterwards at the flops' mean arrival, so one spread covers all
+sinks. We do not clock the macros early to gain setup time. An offset built
+from clock buffers shrinks by about 1.7 times from SS to FF (a lightly
+loaded ``BUFx2`` is about 28 ps at SS and 16 ps at FF), so an offset that is large
+enough at SS no longer covers the macros' hold time at FF and breaks the
+skew limit as well. Hold at the macro inputs is closed with buffers instead
+(see `Hold buffers`_).
+
+The macros' outputs change no earlier than about 200 ps after their clock,
+so the paths from the macros into the return crossbar have no hold risk.
+The hold risk is on the 1,312 paths from the request registers into the
+macros.
+
+Sizes and margins
+-----------------
+
+The macro's Liberty exists only at the typical corner (0.7 V, 25 C). Every
+figure below that uses its 218 ps clock-to-output, its 50 ps setup and hold,
+or its power is an estimate, and so are all figures that come before the
+first synthesis. Nothing on this page has been measured yet. The measured figures
+are kept in runs/.
+
+In the tables, a logic level at SS is taken as about 35 ps, a flop's clock
+to output as 80 ps, its setup as 30 ps, and a repeated wire on M5 to M7 as
+0.5 ps per um. A cycle at SS leaves 909 ps (937 ps less 28 ps of setup
+uncertainty).
+
+Register read by stage
+^^^^^^^^^^^^^^^^^^^^^^
+
+===== ================================================= ========== ===========
+cycle path                                              used (ps)  limit (ps)
+===== ================================================= ========== ===========
+0     north pin to input register                       about 60   534
+1     slot table (8 to 1), 7-bit add, moved-pointer     about 500  909
+      check, limit check in parallel
+2     arbitration and request crossbar (below)          about 700  909
+3     request register to macro pins, with three hold   about 240  909
+      buffers and the macro's 50 ps setup
+4     macro, half select, wire to the north band        about 370  909
+5     output register to north pin                      about 90   534
+===== ================================================= ========== ===========
+
+The port cycles have 937 - 375 - 28 = 534 ps, because the collectors take
+375 ps on their side of the north edge.
+
+P2 path
+^^^^^^^
+
+============================================== ==========
+item                                           ps at SS
+============================================== ==========
+clock to output of the P2 register             80
+arbitration, 6 levels                          210
+grant fanout, 3 buffer levels                  105
+request crossbar, 5 levels                     175
+wire, up to 100 um                             50
+setup of the request register                  30
+OCV, 5% of the above                           30
+total                                          680
+============================================== ==========
+
+This is about 700 ps of the 909 ps, with about 200 ps of margin.
+
+P4 path
+^^^^^^^
+
+The longest P4 path is the LSU return, from any bank to any lane register.
+
+================================================ ==========
+item                                             ps at SS
+================================================ ==========
+macro clock to output, 218 ps typical plus 10%   240
+32-to-1 word select                              180
+wire, up to 200 um                               100
+setup of the output register                     30
+skew between macro clock pin and output register 35
+OCV on logic and wire, 5%                        15
+total                                            600
+================================================ ==========
+
+The path leaves about 300 ps of margin, so the macro's real clock-to-output
+at SS may reach about 550 ps before the path fails.
+
+Hold buffers
+^^^^^^^^^^^^
+
+The request registers hold 82 bits for each bank (two addresses of 7 bits,
+two enables, 64 data bits and a two-bit half mask), 1,312 in all. At FF the
+hold at a macro input needs the following.
+
+=========================================================== ==========
+item                                                        ps at FF
+=========================================================== ==========
+macro hold plus hold uncertainty, 50 + 8                    58
+macro clock pin later than its request register, up to      20
+less the request register's clock to output                 -35
+delay to add                                                43
+=========================================================== ==========
+
+A ``BUFx2`` at FF adds about 16 ps, so each bit needs about three buffers,
+about 4,000 cells and 290 um2. The scan paths need about 2,200 more, one scan
+link in four. At 0.073 um2 a buffer, the 6,200 hold buffers take about
+450 um2, about 5% of the final cell area (8,400 um2 at 32 tag entries),
+against the specification's 10%.
+
+Cells
+^^^^^
+
+The flops outside the tags come to about 7,900.
+
+=================================================================== ======
+flop group                                                          flops
+=================================================================== ======
+bank request registers, 16 x 82                                     1,312
+collector output registers, 2 x 520                                 1,040
+LSU response register                                               520
+collector input registers (two reads of 18, one write of 540)       576
+register write data and mask in P2                                  528
+read rows and tags from P2 to P4                                    90
+LSU input register                                                  1,052
+LSU lane rows, banks and halves in P2 (16 x 12), lane done mask     208
+fill buffer, two lines of 1,024 bits, with entry and beat state     2,070
+slot table, moving segment, redirect register                       290
+dispatcher, L2 port, arbiter and other control                      260
+total                                                               7,946
+=================================================================== ======
+
+The cells as placed, with 64 tag entries, add up as follows.
+
+=================================================================== ======
+group                                                               cells
+=================================================================== ======
+flops outside the tags                                              7,900
+tag entries, 64 x about 88 (28 flops, 25-bit compare, update)       5,600
+LSU return crossbar, 512 bits x 14 (32-to-1 select)                 7,200
+bank write data crossbar, 1,024 bits x 9 (20 sources a bit)         9,200
+register half select, 1,024 bits                                    1,000
+bank address and enable select, 16 banks x 16 bits x 9              2,300
+LSU lane compare, 120 lane pairs x 15                               1,800
+remapping and limit checks                                          800
+arbiter, allocator, fill, L2 port and control                       3,000
+clock gates                                                         200
+scan netlist                                                        39,000
+hold buffers                                                        6,200
+clock tree, fanout and wire repair                                  7,800
+as placed                                                           53,000
+=================================================================== ======
+
+The crossbar figures are the fewest cells a bit with the kit's usable
+cells. The repair figure is the remainder and the least certain line. Each
+tag entry is about 88 cells, so 32 entries give about 50,200 cells as placed.
+``TAG_ENTRIES`` is set after the first synthesis and placement, between 32
+and 64, to the value that comes nearest 50,000 cells as placed. By this
+estimate that value is 32.
+
+Area and outline
+^^^^^^^^^^^^^^^^
+
+A scan flop (``SDFHx1``) is 0.3645 um2, and the other logic cells average
+about 0.15 um2.
+
+=========================================== =============== ===============
+item                                        64 entries      32 entries
+=========================================== =============== ===============
+scan flops                                  9,740 (3,550)   8,840 (3,220)
+other cells of the scan netlist             29,300 (4,400)  27,300 (4,100)
+scan netlist area, um2                      7,950           7,320
+macros, 16 x 8.36 um x 33.6 um, um2         4,494           4,494
+core at 48%, um2                            25,900          24,610
+core, 2:1                                   228 x 114 um    222 x 111 um
+=========================================== =============== ===============
+
+The figures in parentheses are areas in um2. After the tree, repairs and hold
+buffers the cell area grows to about 8,400 um2 at 32 entries.
+
+Pins
+^^^^
+
+===== ===================================================================== =======
+edge  pins                                                                  count
+===== ===================================================================== =======
+north two read requests (19 each), two read returns (520 each), one write   1,619
+      (541)
+south LSU request (1,053), LSU response (520), ``clk``                      1,574
+west  dispatcher (83), ``rst_n``, ``scan_en``, 32 scan inputs and outputs   149
+east  L2 requests and credits (66), fills (265), fill credit, link state    333
+===== ===================================================================== =======
+
+With pins on every second track of both layers, a 222 um edge takes about
+4,000 pins (M5 at 48 nm and M7 at 64 nm pitch) and a 111 um edge about 2,000
+(M4 at 48 nm and M6 at 64 nm). The north edge is therefore about 40% full.
+Above each macro pair, the 194 pins of its two lanes (read data of both
+ports, write data and two mask bits) use about half of the 23 um they have.
+
+Power
+^^^^^
+
+The macros take 16 x 1.8 = 28.8 mW, the specification's figure. The logic is
+estimated at about 40 mW at TT under the sustained mix. About 15 mW of that is
+the clock (9,700 flops at about 1.5 fJ each per cycle with their share of the
+tree), and about 25 mW is the data path. The total of about 69 mW draws about
+100 mA at 0.7 V. The IR drop limit of 2% is 14 mV per rail at 0.7 V. The logic
+figure is replaced by the one from the workload run's activity once it exists.
+
+Insertion delay
+^^^^^^^^^^^^^^^
+
+The farthest sinks, at the north corners, are about 110 um across and 110 um
+up from the ``clk`` pin. About seven buffer levels at 40 ps each at SS, plus
+the root wire, give the 320 ps target for insertion delay, 30 ps below the
+specification's 350 ps. The 70 ps spread target leaves 10 ps to the
+specification's 80 ps for the macro clock pins' join and for routing.
+
+Reset distribution
+^^^^^^^^^^^^^^^^^^
+
+``rst_n`` arrives 470 ps into the cycle on the west edge and must reach all
+reset flops and gate enables across the die in 937 - 470 - 28 = 439 ps. A
+buffer tree of about six levels (210 ps) and 220 um of wire (110 ps) fits in
+that.
