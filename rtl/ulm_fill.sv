@@ -1,0 +1,163 @@
+// Fill buffer: two lines of four beats, written into the cache row beat by beat.
+// The request to the arbiter is registered from the next state, so the grant that
+// advances the buffer only feeds the last mux before the registers.
+module ulm_fill (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Fill beats from L2
+  input  logic         link_up,
+  input  logic         l2_fill_valid,
+  input  logic [5:0]   l2_fill_entry,
+  input  logic [1:0]   l2_fill_beat,
+  input  logic [255:0] l2_fill_data,
+
+  // Beat write request
+  output logic         write_request,
+  output logic [6:0]   write_row,
+  output logic [15:0]  write_banks,
+  output logic [1:0]   write_halves,
+  output logic [255:0] write_data,
+  input  logic         write_grant,
+
+  // Line written
+  output logic         fill_done,
+  output logic [5:0]   fill_entry
+);
+
+  logic            receive_line;
+  logic            write_line;
+  logic [1:0][5:0] line_entry;
+  logic [1:0][2:0] arrived;
+  logic [1:0][2:0] written;
+
+  // The beat data goes straight into its slot, and the bookkeeping follows a cycle later
+  // from registered copies of the beat fields, off the input ports' timing.
+  logic       beat_in;
+  logic       beat_seen;
+  logic [5:0] beat_entry;
+  logic       beat_last;
+
+  assign beat_in = link_up && l2_fill_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_seen <= 1'b0;
+      beat_entry <= 6'd0;
+      beat_last <= 1'b0;
+    end else begin
+      beat_seen <= beat_in;
+      beat_entry <= l2_fill_entry;
+      beat_last <= l2_fill_beat == 2'd3;
+    end
+  end
+
+  // Next state
+  logic            receive_line_next;
+  logic            write_line_next;
+  logic [1:0][5:0] line_entry_next;
+  logic [1:0][2:0] arrived_next;
+  logic [1:0][2:0] written_next;
+  logic            last_write;
+
+  assign last_write = write_grant && written[write_line] == 3'd3;
+
+  always_comb begin
+    receive_line_next = receive_line;
+    write_line_next = write_line;
+    line_entry_next = line_entry;
+    arrived_next = arrived;
+    written_next = written;
+    if (beat_seen) begin
+      line_entry_next[receive_line] = beat_entry;
+      arrived_next[receive_line] = arrived[receive_line] + 3'd1;
+      if (beat_last) begin
+        receive_line_next = !receive_line;
+      end
+    end
+    if (write_grant) begin
+      if (last_write) begin
+        written_next[write_line] = 3'd0;
+        arrived_next[write_line] = 3'd0;
+        write_line_next = !write_line;
+      end else begin
+        written_next[write_line] = written[write_line] + 3'd1;
+      end
+    end
+  end
+
+  // Registered request. Beat b goes to banks 0 to 7 or 8 to 15 by b[0], half b[1].
+  logic [1:0] beat_next;
+  logic [7:0] select;
+  logic       request_next;
+
+  assign beat_next = written_next[write_line_next][1:0];
+  assign request_next = arrived_next[write_line_next] != written_next[write_line_next];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      receive_line <= 1'b0;
+      write_line <= 1'b0;
+      line_entry <= '0;
+      arrived <= '0;
+      written <= '0;
+      write_request <= 1'b0;
+      write_row <= 7'd0;
+      write_banks <= 16'h0000;
+      write_halves <= 2'b00;
+      select <= 8'h00;
+      fill_done <= 1'b0;
+      fill_entry <= 6'd0;
+    end else begin
+      receive_line <= receive_line_next;
+      write_line <= write_line_next;
+      line_entry <= line_entry_next;
+      arrived <= arrived_next;
+      written <= written_next;
+      write_request <= request_next;
+      write_row <= ~{1'b0, line_entry_next[write_line_next]};
+      write_banks <= {{8{request_next && beat_next[0]}}, {8{request_next && !beat_next[0]}}};
+      write_halves <= {request_next && beat_next[1], request_next && !beat_next[1]};
+      select <= 8'h01 << {write_line_next, beat_next};
+      fill_done <= last_write;
+      fill_entry <= line_entry[write_line];
+    end
+  end
+
+  // Beat storage, one clock gate per beat slot. The line that takes a beat is the
+  // receiving line, or the next one when the previous cycle brought a line's last beat.
+  logic [7:0][255:0] beat_data;
+  logic              slot_line;
+
+  assign slot_line = receive_line ^ (beat_seen && beat_last);
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    logic         slot_clk;
+    logic [255:0] slot_data;
+
+    ulm_clock_gate u_slot_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .enable    (beat_in && {slot_line, l2_fill_beat} == 3'(slot)),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data <= l2_fill_data;
+    end
+
+    assign beat_data[slot] = slot_data;
+  end
+
+  // One-hot slot select, kept apart from the line pointer so that its fanout stays off the
+  // request logic
+  always_comb begin
+    write_data = 256'd0;
+    for (int slot = 0; slot < 8; slot++) begin
+      write_data = write_data | ({256{select[slot]}} & beat_data[slot]);
+    end
+  end
+
+endmodule
