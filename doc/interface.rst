@@ -187,7 +187,9 @@ with the other read of its cycle. Two reads of one cycle whose register rows
 are both even or both odd use the same eight banks. That is a bank conflict:
 the read on port 1 waits one cycle, and the whole register pipe stalls with
 it. Each port returns its responses in the order in which it accepted them,
-and a pair accepted together may return in different cycles.
+and a pair accepted together may return in different cycles. To keep the
+seven-cycle bound for later reads, ``ready`` can also be low while an
+accepted entry still has to wait for its own conflict.
 
 A read out of range returns ``err`` high and zero data. A write out of range
 is dropped. Lanes whose ``oc_wr_mask`` bit is low keep their old contents.
@@ -299,7 +301,8 @@ are dropped once any fill pending on them has landed.
 Invalidate drops every cached line. A line whose fill is still pending is
 marked so that its fill is accepted but leaves the line invalid; a load
 waiting on it misses again and fetches the line afresh. The completion is
-sent once no valid line remains.
+sent in the cycle after the lines are cleared. A fill that finishes on the
+edge of the clear is cleared with the others.
 
 L2 requests and fills
 ---------------------
@@ -331,8 +334,10 @@ lines.
 ============================= ==========================================================
 event                         behaviour
 ============================= ==========================================================
-``rst_n`` low                 ``l2_link_up`` is low. The block ignores ``l2_fill_valid``
-                              and ``l2_req_credit`` and sends no request.
+reset                         from the first edge at which ``rst_n`` is sampled low,
+                              ``l2_link_up`` is low and the block sends no request.
+                              The block ignores ``l2_fill_valid`` and
+                              ``l2_req_credit`` while ``rst_n`` is low.
 first cycle after reset       ``l2_link_up`` rises. Its request credit count is zero.
 the two cycles that follow    ``l2_fill_credit`` pulses once in each, granting the two
                               fill buffer entries
@@ -343,6 +348,10 @@ link up                       L2 grants up to four request credits by ``l2_req_c
 
 While ``l2_link_up`` is low, L2 must hold both of its counts at zero, drop
 every outstanding miss of this block, and ignore ``l2_fill_credit``.
-It counts fill credits only while the link is up. So a reset in mid-traffic
-discards the fills in flight on both sides, and the first miss after reset
-is served normally.
+It counts fill credits only while the link is up. Because ``l2_link_up``
+comes from a register, L2 can still take a request or a fill credit in the
+cycle in which ``rst_n`` first falls. It treats them as usual and drops the
+miss when it sees the link low. Stores that L2 has taken in are performed in
+order, before any later request. So a reset in mid-traffic discards the
+fills in flight on both sides, and the first miss after reset is served
+normally.
