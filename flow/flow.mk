@@ -1,0 +1,85 @@
+# Layout flow through OpenROAD-flow-scripts, included by the top Makefile
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ulm/base
+FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/ulm/base
+FLOW_KEYS := $(FLOW_WORK)/keys
+FLOW_THREADS ?= 8
+
+# Until the scan chains are stitched, the floorplan check is told that this is
+# the trial stage and reports the chains as missing without failing.
+FLOW_SCAN_STAGE ?= trial
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
+# whole list goes on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+FLOW_OPENROAD := env ULM_VARS=$(FLOW_OBJECTS)/vars.tcl openroad -exit -no_init -threads $(FLOW_THREADS)
+
+# stage inputs
+FLOW_RTL = $(shell $(or $(PYTHON_EXE),python3) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json)
+FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) constraints/ulm_func.sdc flow/config.mk \
+  flow/setup.tcl flow/banks.tcl flow/synth_banks.tcl
+FLOW_FLOORPLAN_INPUTS := flow/layout.mk flow/outline.tcl flow/macros.tcl flow/tapcell.tcl \
+  flow/pins.tcl flow/pdn.tcl
+FLOW_PLACE_INPUTS := flow/layout.mk flow/place_repair.tcl
+FLOW_TOOLS = $(shell yosys -V; openroad -version)
+
+# Stage $(1) runs the ORFS targets $(4) unless its key matches the one that
+# its result $(5) was built with. The key hashes the key of stage $(2), the
+# contents of the files $(3), the tool versions and the cells barred here, so
+# a new date alone never reruns a stage.
+flow_stage = @mkdir -p $(FLOW_KEYS); \
+  sums=$$(cd $(FLOW_ROOT) && sha256sum $(3)) || exit 1; \
+  key=$$(printf '%s\n' "$(FLOW_TOOLS)" "$(FLOW_DONT_USE)" "$$(cat $(FLOW_KEYS)/$(2).key 2>/dev/null)" "$$sums" | sha256sum | cut -c1-16); \
+  if [ -f $(5) ] && [ "$$key" = "$$(cat $(FLOW_KEYS)/$(1).key 2>/dev/null)" ]; then \
+    echo "$(1): up to date, key $$key"; \
+  else \
+    rm -f $(FLOW_KEYS)/$(1).key; \
+    $(FLOW_ORFS) $(4) && echo $$key > $(FLOW_KEYS)/$(1).key; \
+  fi
+
+.PHONY: synth floorplan gpl place flow-ci flow-checks floorplan-check flow-report
+
+synth:
+	$(call flow_stage,synth,none,$(FLOW_SYNTH_INPUTS),clean_synth do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
+
+floorplan: synth
+	$(call flow_stage,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),do-floorplan,$(FLOW_RESULTS)/2_floorplan.odb)
+
+gpl: floorplan
+	$(call flow_stage,gpl,floorplan,$(FLOW_PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_RESULTS)/3_3_place_gp.odb)
+
+place: gpl
+	$(call flow_stage,place,gpl,$(FLOW_PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_RESULTS)/3_place.odb)
+
+$(FLOW_OBJECTS)/vars.tcl: $(addprefix $(FLOW_ROOT)/flow/,config.mk layout.mk flow.mk)
+	$(FLOW_ORFS) vars
+
+# CI: the flow through global placement, its own checks and the early sign-off run
+flow-ci: flow-checks
+	cd $(FLOW_ROOT) && signoff run signoff/ulm.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(FLOW_WORK)/early
+
+flow-checks: gpl $(FLOW_OBJECTS)/vars.tcl
+	for mode in func shift; do \
+	  env ULM_CI_ODB=$(FLOW_RESULTS)/2_floorplan.odb ULM_CI_MODE=$$mode ULM_CI_SDC=$(FLOW_ROOT)/constraints/ulm_$$mode.sdc \
+	    $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/ci.tcl || exit 1; \
+	done
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+FLOORPLAN_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+floorplan-check: $(FLOW_OBJECTS)/vars.tcl
+	env ULM_CHECK_ODB=$(FLOORPLAN_CHECK_ODB) ULM_SCAN_STAGE=$(FLOW_SCAN_STAGE) \
+	  $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# timing, cells and area after placement, and the picture build/flow/ulm_place.png
+flow-report: place $(FLOW_OBJECTS)/vars.tcl
+	$(FLOW_OPENROAD) $(FLOW_ROOT)/flow/report.tcl
+	klayout -zz -r $(FLOW_ROOT)/flow/picture.py -rd rects=$(FLOW_OBJECTS)/3_place.rects \
+	  -rd png=$(FLOW_WORK)/ulm_place.png

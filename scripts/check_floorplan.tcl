@@ -1,0 +1,326 @@
+# Holds a placed ulm database and the flow's settings to the floorplan and scan targets
+
+# The flow's variables name its scripts relative to its own folder.
+source $::env(ULM_VARS)
+set ::env(SCRIPTS_DIR) $::env(FLOW_HOME)/scripts
+read_db $::env(ULM_CHECK_ODB)
+source $::env(ULM_ROOT)/flow/banks.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set passed 0
+set failed 0
+set trial 0
+
+proc report {ok item detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $item: $detail"
+  } else {
+    incr failed
+    puts "FAIL $item: $detail"
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# outline: 2:1 with the long edges north and south
+set aspect [expr {[$die dx] / double([$die dy])}]
+report [expr {abs($aspect - 2.0) < 0.001 && $::env(ULM_ASPECT) == 2.0}] outline \
+  [format "die %.3f x %.3f um, aspect %.3f, ULM_ASPECT %s" [um [$die dx]] [um [$die dy]] $aspect $::env(ULM_ASPECT)]
+
+# utilization at the start: the synthesized netlist with every flop counted
+# as its scan flop, plus the macros, over this core
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $::env(RESULTS_DIR)/1_synth.odb
+set start_area 0.0
+foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  if {[regsub {^DFFHQN(x\d+)_} [$master getName] {SDFH\1_} scan_name]} {
+    set master [$synth_db findMaster $scan_name]
+  }
+  set start_area [expr {$start_area + [$master getWidth] * double([$master getHeight])}]
+}
+set core_area [expr {[$core dx] * double([$core dy])}]
+set start [expr {100 * $start_area / $core_area}]
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [$master getWidth] * double([$master getHeight])}]
+}
+report [expr {abs($start - 48.0) <= 1.0 && $::env(ULM_UTILIZATION) == 0.48}] utilization \
+  [format "%.2f%% at the start (target 48 +- 1, ULM_UTILIZATION %s), %.2f%% in this database" \
+    $start $::env(ULM_UTILIZATION) [expr {100 * $placed_area / $core_area}]]
+
+# banks: k west and facing east, k+8 east and facing west, pairs in order
+set banks [ulm_banks $::env(RESULTS_DIR)/1_banks.txt]
+set problems {}
+if {[dict size $banks] != 16} {
+  lappend problems "[dict size $banks] banks found"
+}
+set ys {}
+set previous ""
+for {set k 0} {$k < 8 && ![llength $problems]} {incr k} {
+  set west [dict get $banks $k]
+  set east [dict get $banks [expr {$k + 8}]]
+  foreach inst [list $west $east] want {MY R0} facing {east west} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $want} {
+      lappend problems "[$inst getName] is [$inst getOrient], expected $want"
+    }
+    set pin [[$inst findITerm rclk] getBBox]
+    set pins_east [expr {[$pin xMin] + [$pin xMax] > [$box xMin] + [$box xMax]}]
+    if {$pins_east != ($facing eq "east")} {
+      lappend problems "[$inst getName] does not face $facing"
+    }
+    lappend ys [$box yMin]
+  }
+  set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+  if {$channel < $::env(ULM_CHANNEL) || $channel > $::env(ULM_CHANNEL) + 0.1 || $::env(ULM_CHANNEL) != 5.0} {
+    lappend problems [format "pair %d has a %.3f um channel" $k $channel]
+  }
+  if {$previous ne ""} {
+    set gap [um [expr {[[$west getBBox] xMin] - [[$previous getBBox] xMax]}]]
+    if {$gap < $::env(ULM_PAIR_GAP) || $gap > $::env(ULM_PAIR_GAP) + 0.1 || $::env(ULM_PAIR_GAP) != 1.0} {
+      lappend problems [format "pairs %d and %d stand %.3f um apart" [expr {$k - 1}] $k $gap]
+    }
+  }
+  set previous $east
+}
+if {[llength [lsort -unique $ys]] > 1} {
+  lappend problems "the banks do not stand in one row"
+} elseif {[llength $ys] && [lindex $ys 0] < ([$core yMin] + [$core yMax]) / 2} {
+  lappend problems "the bank row is not north of the centre"
+}
+report [expr {![llength $problems]}] "bank row" \
+  [expr {[llength $problems] ? [join $problems "; "] : [format "16 banks, row at y = %.2f um" [um [lindex $ys 0]]]}]
+
+# keep-outs: hard blockages over every channel and gap, no rows or cells in them
+set problems {}
+set keepouts {}
+if {[dict size $banks] == 16} {
+  set order {}
+  for {set k 0} {$k < 8} {incr k} {
+    lappend order [dict get $banks $k] [dict get $banks [expr {$k + 8}]]
+  }
+  foreach left [lrange $order 0 end-1] right [lrange $order 1 end] {
+    lappend keepouts [list [[$left getBBox] xMax] [[$left getBBox] yMin] [[$right getBBox] xMin] [[$left getBBox] yMax]]
+  }
+}
+foreach keepout $keepouts {
+  lassign $keepout x1 y1 x2 y2
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend problems [format "no hard blockage covers x %.2f to %.2f" [um $x1] [um $x2]]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      lappend problems "row [$row getName] reaches into x [format %.2f [um $x1]]"
+    }
+  }
+}
+
+# Cells are judged only once they are legalized. A global placement still
+# lets cells overlap the blockages, which legalization then clears.
+set site [[lindex [$block getRows] 0] getSite]
+set off_grid 0
+set in_keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
+    incr off_grid
+  }
+  foreach keepout $keepouts {
+    lassign $keepout x1 y1 x2 y2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      lappend in_keepouts "[$inst getName] stands in a keep-out"
+    }
+  }
+}
+if {$off_grid} {
+  set cells "cells not judged, $off_grid of them not legalized yet"
+} else {
+  set cells "no cells in them"
+  lappend problems {*}$in_keepouts
+}
+report [expr {[llength $keepouts] == 15 && ![llength $problems]}] keep-outs \
+  [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "[llength $keepouts] channels and gaps blocked, no rows in them, $cells"}]
+
+# pins: edge and layer by prefix, clk at the middle of the south edge,
+# collector lanes 2k and 2k+1 above pair k
+set problems {}
+set edges {}
+set widths {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(.*)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
+    dict incr widths $bus
+  }
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} {
+    lappend problems "$name has [llength $pins] pins"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  if {[$box yMax] == [$die yMax]} {
+    set edge north
+  } elseif {[$box yMin] == [$die yMin]} {
+    set edge south
+  } elseif {[$box xMin] == [$die xMin]} {
+    set edge west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set edge east
+  } else {
+    lappend problems "$name is off the die edge"
+    continue
+  }
+  switch -glob $name {
+    oc_* { set want north }
+    lsu_* - clk { set want south }
+    l2_* { set want east }
+    default { set want west }
+  }
+  dict incr edges $edge
+  if {$edge ne $want} {
+    lappend problems "$name is on the $edge edge, expected $want"
+  }
+  if {$layer ni [expr {$edge in {north south} ? {M5 M7} : {M4 M6}}]} {
+    lappend problems "$name is on $layer"
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$name eq "clk" && abs(2 * $x - [$die xMax] - [$die xMin]) > 2 * $dbu} {
+    lappend problems [format "clk stands at x = %.2f um, not at the middle" [um $x]]
+  }
+  if {[string match oc_* $name] && [dict size $banks] == 16 && [regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+    set lane -1
+    switch [dict get $widths $bus] {
+      512 { set lane [expr {$bit / 32}] }
+      16 { set lane $bit }
+    }
+    if {$lane >= 0} {
+      set k [expr {$lane / 2}]
+      set lx [[[dict get $banks $k] getBBox] xMin]
+      set ux [[[dict get $banks [expr {$k + 8}]] getBBox] xMax]
+      if {$x < $lx || $x > $ux} {
+        lappend problems "$name is not above pair $k"
+      }
+    }
+  }
+}
+report [expr {![llength $problems]}] pins \
+  [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "by edge: $edges"}]
+
+# routing layers: signals up to M7, supply pins on M9
+set problems {}
+if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
+  lappend problems "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER)"
+}
+foreach bterm [$block getBTerms] {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$supply ? $level != 9 : $level > 7} {
+        lappend problems "[$bterm getName] has a pin on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+report [expr {![llength $problems]}] "routing layers" \
+  [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "MAX_ROUTING_LAYER M7, signal pins up to M7, supply pins on M9"}]
+
+# scan chains: 32, from scan_in[i] to scan_out[i], through every flop
+set flops {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^(DFF|SDF)} $master_name]} {
+    dict set flops [$inst getName] 0
+    if {[string match SDF* $master_name]} {
+      incr scan_flops
+    }
+  }
+}
+set problems {}
+set stitched 0
+for {set chain 0} {$chain < 32} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set end ""
+  while {$net ne "NULL" && $end eq ""} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        set end [$bterm getName]
+      }
+    }
+    set scan_inputs {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[[$iterm getMTerm] getName] eq "SI" && [dict exists $flops [$inst getName]]} {
+        lappend scan_inputs $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      }
+    }
+    set net "NULL"
+    if {[llength $scan_inputs] > 1} {
+      lappend problems "chain $chain forks into [llength $scan_inputs] scan inputs"
+    } elseif {[llength $scan_inputs] == 1} {
+      set inst [lindex $scan_inputs 0]
+      if {[dict get $flops [$inst getName]] == 0} {
+        set net [[$inst findITerm QN] getNet]
+      } else {
+        lappend problems "chain $chain runs into [$inst getName] twice"
+      }
+      dict incr flops [$inst getName]
+      incr length
+    } elseif {[llength $buffers] == 1 && $end eq ""} {
+      set net [[[lindex $buffers 0] findITerm Y] getNet]
+    }
+  }
+  if {$length > 0 && $end eq "scan_out\[$chain\]"} {
+    incr stitched
+  } elseif {$length > 0} {
+    lappend problems "chain $chain ends at '$end' after $length flops"
+  }
+}
+set unchained [llength [lmap {name count} $flops { if {$count == 1} continue; set name }]]
+if {$stitched == 0 && $scan_flops == 0} {
+  set detail "not stitched: no scan flops among [dict size $flops] flops, 0 of 32 chains"
+  if {$::env(ULM_SCAN_STAGE) eq "trial"} {
+    incr trial
+    puts "TRIAL scan chains: $detail (allowed at the trial stage)"
+  } else {
+    report 0 "scan chains" $detail
+  }
+} else {
+  report [expr {$stitched == 32 && $unchained == 0 && ![llength $problems]}] "scan chains" \
+    [join [concat [list "$stitched of 32 chains stitched, $scan_flops scan flops, $unchained of [dict size $flops] flops on no chain or on several"] $problems] "; "]
+}
+
+puts "$passed passed, $failed failed, $trial skipped"
+exit [expr {$failed ? 1 : 0}]
