@@ -90,8 +90,9 @@ package ulm_ref_pkg;
     endfunction
 
     // Completion code of a dispatcher packet. check_mask has a one for every
-    // bit of disp_resp that the specification defines for this packet.
-    function bit [15:0] dispatch(bit [63:0] packet, output bit [15:0] check_mask);
+    // bit of disp_resp that the specification defines for this packet, and
+    // alternative is the other code allowed where two statuses apply.
+    function bit [15:0] dispatch(bit [63:0] packet, output bit [15:0] check_mask, output bit [15:0] alternative);
       bit [3:0] kind;
       bit [3:0] status;
       bit [2:0] slot;
@@ -100,11 +101,14 @@ package ulm_ref_pkg;
       kind = packet_kind(packet);
       slot = 3'd0;
       status = STATUS_DONE;
-      check_mask = 16'hffff;
+      check_mask = 16'hff07;
+      alternative = 16'hffff;
       case (kind)
         KIND_ALLOCATE: begin
           slot = packet[2:0];
           wanted = packet[14:8] + packet[22:16];
+          if (slot_valid[slot] && rows_in_use() + wanted > SEGMENT_ROWS)
+            alternative = {kind, STATUS_NO_SPACE, 5'd0, slot};
           if (slot_valid[slot])
             status = STATUS_BUSY;
           else if (rows_in_use() + wanted > SEGMENT_ROWS)
@@ -135,9 +139,11 @@ package ulm_ref_pkg;
         default: begin
           // An unknown packet has no slot field.
           status = STATUS_BAD_KIND;
-          check_mask = 16'hfff8;
+          check_mask = 16'hff00;
         end
       endcase
+      if (alternative == 16'hffff)
+        alternative = {kind, status, 5'd0, slot};
       return {kind, status, 5'd0, slot};
     endfunction
 

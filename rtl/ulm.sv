@@ -1,5 +1,7 @@
 module ulm #(
-  parameter int TAG_ENTRIES = 64
+  // Tag entries are the area lever, accepted from 32 to 64. Trial synthesis at 64 came out
+  // well above the planned 50,000 cells as placed, so the default is the low end.
+  parameter int TAG_ENTRIES = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -86,15 +88,16 @@ module ulm #(
   logic [TAG_ENTRIES-1:0] tag_pending;
 
   // Compaction requests
-  logic       copy_read_request;
-  logic [6:0] copy_source_row;
-  logic [6:0] copy_target_row;
-  logic       copy_read_grant;
-  logic       copy_cancel;
-  logic       copy_write;
-  logic       clear_request;
-  logic [6:0] clear_row;
-  logic       clear_grant;
+  logic        copy_read_request;
+  logic [6:0]  copy_source_row;
+  logic [6:0]  copy_target_row;
+  logic        copy_read_grant;
+  logic        copy_cancel;
+  logic        copy_write;
+  logic [15:0] copy_write_banks;
+  logic        clear_request;
+  logic [6:0]  clear_row;
+  logic        clear_grant;
 
   ulm_alloc #(
     .TAG_ENTRIES (TAG_ENTRIES)
@@ -154,6 +157,7 @@ module ulm #(
   logic [2:0][3:0] reg_seg;
   logic [2:0][6:0] reg_offset;
   logic [2:0][6:0] reg_row;
+  logic [2:0]      reg_moving;
   logic [2:0]      reg_copy_source;
   logic            rd0_go;
   logic            rd1_go;
@@ -245,6 +249,7 @@ module ulm #(
   logic [511:0]      att_data;
   logic              att_grant;
   logic [15:0][4:0]  ret_lsu_words;
+  logic [15:0]       ret_lsu_take;
   logic [511:0]      ret_lsu_data;
   logic [24:0]       lookup_line;
   logic              lookup_valid;
@@ -293,6 +298,7 @@ module ulm #(
     .att_data         (att_data),
     .att_grant        (att_grant),
     .ret_words        (ret_lsu_words),
+    .ret_take         (ret_lsu_take),
     .ret_data         (ret_lsu_data),
     .lookup_line      (lookup_line),
     .lookup_valid     (lookup_valid),
@@ -311,6 +317,7 @@ module ulm #(
 
   // Remapping
   logic [15:0][6:0] lsu_shared_row;
+  logic             lsu_moving;
   logic [15:0]      lsu_copy_source;
 
   ulm_remap u_remap (
@@ -329,20 +336,24 @@ module ulm #(
     .reg_seg          (reg_seg),
     .reg_offset       (reg_offset),
     .reg_row          (reg_row),
+    .reg_moving       (reg_moving),
     .reg_copy_source  (reg_copy_source),
     .lsu_seg          (att_seg),
     .lsu_offset       (att_offset),
     .lsu_row          (lsu_shared_row),
+    .lsu_moving       (lsu_moving),
     .lsu_copy_source  (lsu_copy_source)
   );
 
   logic [15:0][6:0] lsu_row;
+  logic             lsu_writes_moving;
   logic             lsu_writes_source;
 
   for (genvar bank = 0; bank < 16; bank++) begin : g_lsu_row
     assign lsu_row[bank] = att_global ? att_row : lsu_shared_row[bank];
   end
 
+  assign lsu_writes_moving = att_write && !att_global && lsu_moving;
   assign lsu_writes_source = att_write && !att_global && (lsu_copy_source & att_banks) != 16'h0000;
 
   // Cache tags and fill
@@ -433,6 +444,7 @@ module ulm #(
     .wr_in_range       (wr_in_range),
     .wr_half           (wr_half),
     .wr_banks          (wr_banks),
+    .wr_moving         (reg_moving[2]),
     .wr_copy_source    (reg_copy_source[2]),
     .rd0_go            (rd0_go),
     .rd1_go            (rd1_go),
@@ -440,6 +452,7 @@ module ulm #(
     .lsu_valid         (att_valid),
     .lsu_write         (att_write),
     .lsu_banks         (att_banks),
+    .lsu_moving        (lsu_writes_moving),
     .lsu_copy_source   (lsu_writes_source),
     .lsu_grant         (att_grant),
     .fill_request      (fill_request),
@@ -450,6 +463,7 @@ module ulm #(
     .copy_read_grant   (copy_read_grant),
     .clear_grant       (clear_grant),
     .copy_write        (copy_write),
+    .copy_write_banks  (copy_write_banks),
     .copy_cancel       (copy_cancel),
     .read_rd0          (read_rd0),
     .read_rd1          (read_rd1),
@@ -484,7 +498,7 @@ module ulm #(
     .write_reg         (write_reg),
     .write_fill        (write_fill),
     .write_lsu         (write_lsu),
-    .write_copy        (copy_write),
+    .write_copy        (copy_write_banks),
     .write_clear       (clear_grant),
     .wr_row            (reg_row[2]),
     .wr_lanes          (wr_lanes),
@@ -510,6 +524,7 @@ module ulm #(
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
     ulm_bank u_bank (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read_enable  (bank_read_enable[bank]),
       .read_row     (bank_read_row[bank]),
       .read_data    (bank_read_data[bank]),
@@ -528,6 +543,7 @@ module ulm #(
     .rd1_half       (ret_rd1_half),
     .rd1_err        (ret_rd1_err),
     .lsu_word       (ret_lsu_words),
+    .lsu_take       (ret_lsu_take),
     .rd0_data       (ret_rd0_data),
     .rd1_data       (ret_rd1_data),
     .lsu_data       (ret_lsu_data)

@@ -5,7 +5,7 @@
 // segment above the first gap and copies it down one row at a time, while the remap unit
 // steers each access to the old or new row by the moved count.
 module ulm_alloc #(
-  parameter int TAG_ENTRIES = 64
+  parameter int TAG_ENTRIES = 32
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -74,14 +74,15 @@ module ulm_alloc #(
   assign accept = disp_valid && disp_ready;
   assign release_now = accept && disp_data[63:60] == KIND_RELEASE && slot_allocated[disp_data[2:0]];
 
-  // Fit check of an allocation
+  // Fit check of an allocation. Two segments of up to 127 rows each on top of up to 127
+  // rows in use reach 381, so the new top needs nine bits.
   logic [7:0] alloc_rows;
-  logic [7:0] alloc_top;
+  logic [8:0] alloc_top;
   logic       alloc_fits;
 
   assign alloc_rows = {1'b0, packet_regs} + {1'b0, packet_shared};
-  assign alloc_top = {1'b0, top} + alloc_rows;
-  assign alloc_fits = alloc_top <= 8'd127;
+  assign alloc_top = {2'b00, top} + {1'b0, alloc_rows};
+  assign alloc_fits = alloc_top <= 9'd127;
 
   // Cache entries whose rows the allocation takes
   logic [TAG_ENTRIES-1:0] taken;
@@ -89,7 +90,7 @@ module ulm_alloc #(
   logic                   taken_waits;
 
   for (genvar entry = 0; entry < TAG_ENTRIES; entry++) begin : g_taken
-    assign taken[entry] = (8'd127 - 8'(entry)) < alloc_top;
+    assign taken[entry] = 9'(127 - entry) < alloc_top;
   end
 
   assign taken_pending = (taken & tag_pending) != '0;

@@ -23,6 +23,7 @@ module ulm_arbiter (
   input  logic        wr_in_range,
   input  logic        wr_half,
   input  logic [7:0]  wr_banks,
+  input  logic        wr_moving,
   input  logic        wr_copy_source,
   output logic        rd0_go,
   output logic        rd1_go,
@@ -32,6 +33,7 @@ module ulm_arbiter (
   input  logic        lsu_valid,
   input  logic        lsu_write,
   input  logic [15:0] lsu_banks,
+  input  logic        lsu_moving,
   input  logic        lsu_copy_source,
   output logic        lsu_grant,
 
@@ -46,6 +48,7 @@ module ulm_arbiter (
   output logic        copy_read_grant,
   output logic        clear_grant,
   output logic        copy_write,
+  output logic [15:0] copy_write_banks,
   output logic        copy_cancel,
 
   // Port selects for the request crossbar
@@ -121,7 +124,8 @@ module ulm_arbiter (
     end
   end
 
-  // A forced copy read also holds back writes to its source row
+  // A forced copy read also holds back writes to the segment that is moving. Matching
+  // the segment rather than the source row keeps the moved count off the grant paths.
   logic block_copy_source;
 
   assign block_copy_source = force_copy && copy_read_request;
@@ -141,7 +145,7 @@ module ulm_arbiter (
   assign reads_done = (!rd0_pend || rd0_go) && (!rd1_pend || rd1_go);
   assign wr_ports_free = (wr_banks16 & forced_write_banks) == 16'h0000
                       && !(copy_write_stage && wr_banks16 != 16'h0000)
-                      && !(block_copy_source && wr_copy_source && wr_in_range);
+                      && !(block_copy_source && wr_moving && wr_in_range);
   assign wr_go = wr_pend && reads_done && !(rd0_go && write_after_rd0) && !(rd1_go && write_after_rd1) && wr_ports_free;
 
   logic [15:0] reg_write_banks;
@@ -182,7 +186,7 @@ module ulm_arbiter (
   assign lsu_read_free = (lsu_read_banks & (reg_read_asks | forced_read_banks)) == 16'h0000;
   assign lsu_write_free = (lsu_write_banks & (reg_write_asks | fill_banks | forced_write_banks)) == 16'h0000
                        && !copy_write_stage
-                       && !(block_copy_source && lsu_copy_source);
+                       && !(block_copy_source && lsu_moving);
   assign lsu_grant = lsu_valid && (lsu_no_banks || force_lsu || (lsu_write ? lsu_write_free : lsu_read_free));
 
   logic lsu_writes_source;
@@ -192,13 +196,13 @@ module ulm_arbiter (
   assign reg_writes_source = wr_go && wr_in_range && wr_copy_source && wr_banks16 != 16'h0000;
 
   // Copy read, whole row, only in a cycle allowed to the forced grants and with no write
-  // to its source row asked for
+  // to the moving segment asked for
   logic budget_free;
   logic source_write_asks;
 
   assign budget_free = cooldown == 3'd0 && force_plan == 3'b000 && force_active == 3'b000;
-  assign source_write_asks = (wr_pend && wr_in_range && wr_copy_source && wr_banks16 != 16'h0000)
-                          || (lsu_writes_ask && lsu_copy_source);
+  assign source_write_asks = (wr_pend && wr_in_range && wr_moving && wr_banks16 != 16'h0000)
+                          || (lsu_writes_ask && lsu_moving);
   assign copy_read_grant = copy_read_request
                         && !copy_read_stage
                         && !copy_write_stage
@@ -220,6 +224,19 @@ module ulm_arbiter (
     end else begin
       copy_read_stage <= copy_read_grant;
       copy_write_stage <= copy_read_stage && !copy_cancel;
+    end
+  end
+
+  // The copy's write selects the data of all 16 banks, about 1,000 loads, so each bank
+  // gets its own copy of the stage. The keep attribute stops synthesis from merging them.
+  for (genvar bank = 0; bank < 16; bank++) begin : g_copy_write
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        copy_write_banks[bank] <= 1'b0;
+      end else begin
+        copy_write_banks[bank] <= copy_read_stage && !copy_cancel;
+      end
     end
   end
 

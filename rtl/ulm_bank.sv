@@ -1,6 +1,7 @@
 // One pool bank: wrapper of a 128x64 two-port macro with half write masks
 module ulm_bank (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [6:0]  read_row,
   output logic [63:0] read_data,
@@ -11,16 +12,23 @@ module ulm_bank (
 );
 
   logic [63:0] write_mask;
+  logic        macro_read;
+  logic        macro_write;
 
   assign write_mask = {{32{write_halves[1]}}, {32{write_halves[0]}}};
 
+  // A scan shift loads arbitrary values into the request registers, so both ports are
+  // held off while scan_en is high to keep the pool unchanged.
+  assign macro_read = read_enable & ~scan_en;
+  assign macro_write = write_enable & ~scan_en;
+
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
-    .ren_in    (read_enable),
+    .ren_in    (macro_read),
     .raddr_in  (read_row),
     .rdata_out (read_data),
     .wclk      (clk),
-    .wen_in    (write_enable),
+    .wen_in    (macro_write),
     .waddr_in  (write_row),
     .wdata_in  (write_data),
     .wmask_in  (write_mask)

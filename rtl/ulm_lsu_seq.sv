@@ -5,7 +5,7 @@
 // head for the fill of a miss before it looks the line up again. Every request ends with
 // an access that carries the response through P3 and P4, so responses stay in order.
 module ulm_lsu_seq #(
-  parameter int TAG_ENTRIES = 64
+  parameter int TAG_ENTRIES = 32
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -50,6 +50,7 @@ module ulm_lsu_seq #(
 
   // P4 return
   output logic [15:0][4:0]       ret_words,
+  output logic [15:0]            ret_take,
   input  logic [511:0]           ret_data,
 
   // Cache tags
@@ -70,11 +71,12 @@ module ulm_lsu_seq #(
   input  logic                   l2_request_ready
 );
 
+  localparam int ENTRY_BITS = $clog2(TAG_ENTRIES);
+
   typedef enum logic [3:0] {
     Q_IDLE,
     Q_FIRST,
     Q_SHARED,
-    Q_PICK,
     Q_LOOK,
     Q_MISS,
     Q_WAIT,
@@ -112,9 +114,28 @@ module ulm_lsu_seq #(
     .gated_clk (addr_clk)
   );
 
+  // Lane pairs in one bank, and in one bank on different rows, are compared as the
+  // request is captured, which keeps the compares out of the P1 serve set. Pair (k, l)
+  // with k < l is bit l * (l - 1) / 2 + k.
+  logic [119:0] port_same_bank;
+  logic [119:0] port_conflict;
+  logic [119:0] head_same_bank;
+  logic [119:0] head_conflict;
+
+  for (genvar lane = 1; lane < 16; lane++) begin : g_pair
+    for (genvar lower = 0; lower < lane; lower++) begin : g_lower
+      localparam int PAIR = lane * (lane - 1) / 2 + lower;
+
+      assign port_same_bank[PAIR] = lsu_req_addr[32 * lower + 2 +: 4] == lsu_req_addr[32 * lane + 2 +: 4];
+      assign port_conflict[PAIR] = port_same_bank[PAIR] && lsu_req_addr[32 * lower + 7 +: 7] != lsu_req_addr[32 * lane + 7 +: 7];
+    end
+  end
+
   always_ff @(posedge addr_clk) begin
     head_addr <= lsu_req_addr;
     head_data <= lsu_req_data;
+    head_same_bank <= port_same_bank;
+    head_conflict <= port_conflict;
   end
 
   always_ff @(posedge clk) begin
@@ -181,11 +202,8 @@ module ulm_lsu_seq #(
   assign check_wg = head_wg;
   assign check_offset = lane_offset;
 
-  // Lanes still to serve
+  // Lanes still to serve, loaded with the mask when the request is accepted
   logic [15:0] remaining;
-  logic [15:0] remaining_now;
-
-  assign remaining_now = state == Q_FIRST ? head_mask : remaining;
 
   // Shared serve set: each bank serves the row of its lowest remaining lane
   logic [15:0] leader;
@@ -193,33 +211,42 @@ module ulm_lsu_seq #(
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
-      leader[lane] = remaining_now[lane];
+      leader[lane] = remaining[lane];
       for (int lower = 0; lower < lane; lower++) begin
-        if (remaining_now[lower] && lane_bank[lower] == lane_bank[lane]) begin
+        if (remaining[lower] && head_same_bank[lane * (lane - 1) / 2 + lower]) begin
           leader[lane] = 1'b0;
         end
       end
     end
     for (int lane = 0; lane < 16; lane++) begin
-      served_shared[lane] = remaining_now[lane];
+      served_shared[lane] = remaining[lane];
       for (int lower = 0; lower < lane; lower++) begin
-        if (leader[lower] && lane_bank[lower] == lane_bank[lane] && lane_offset[lower] != lane_offset[lane]) begin
+        if (leader[lower] && head_conflict[lane * (lane - 1) / 2 + lower]) begin
           served_shared[lane] = 1'b0;
         end
       end
     end
   end
 
-  // Global line pick: the line of the lowest remaining lane
+  logic [24:0] line;
+  logic [15:0] line_lanes;
+
+  // Global line pick: the line of the lowest lane still to serve. While one line is
+  // looked up, the next is picked from the lanes that it leaves, so lines that hit
+  // follow each other every cycle. The line lanes are cleared on acceptance, so the
+  // first pick needs no select of its own.
+  logic [15:0] pick_from;
   logic [15:0] lowest;
   logic [24:0] pick_line;
   logic [15:0] pick_lanes;
 
+  assign pick_from = remaining & ~line_lanes;
+
   for (genvar lane = 0; lane < 16; lane++) begin : g_lowest
     if (lane == 0) begin : g_first
-      assign lowest[lane] = remaining_now[lane];
+      assign lowest[lane] = pick_from[lane];
     end else begin : g_rest
-      assign lowest[lane] = remaining_now[lane] && remaining_now[lane-1:0] == '0;
+      assign lowest[lane] = pick_from[lane] && pick_from[lane-1:0] == '0;
     end
   end
 
@@ -229,12 +256,10 @@ module ulm_lsu_seq #(
       pick_line = pick_line | (lowest[lane] ? lane_line[lane] : 25'd0);
     end
     for (int lane = 0; lane < 16; lane++) begin
-      pick_lanes[lane] = remaining_now[lane] && lane_line[lane] == pick_line;
+      pick_lanes[lane] = pick_from[lane] && lane_line[lane] == pick_line;
     end
   end
 
-  logic [24:0] line;
-  logic [15:0] line_lanes;
   logic [5:0]  wait_entry;
   logic [15:0] store_left;
   logic        issued;
@@ -244,7 +269,7 @@ module ulm_lsu_seq #(
   logic [15:0] served_left;
 
   assign served = state == Q_LOOK ? line_lanes : served_shared;
-  assign served_left = (state == Q_LOOK ? remaining : remaining_now) & ~served;
+  assign served_left = remaining & ~served;
 
   logic [15:0]       access_banks;
   logic [15:0][6:0]  access_offset;
@@ -373,13 +398,33 @@ module ulm_lsu_seq #(
 
   assign lookup_line = line;
 
+  // Line under lookup. It moves to the next pick in the first cycle of a global request
+  // and whenever a lookup lets the line go. When nothing is left to pick it takes an
+  // empty line, which nothing reads. A single enable for all of these keeps the path
+  // from the tag lookup into these registers short.
+  logic line_advance;
+  logic line_load;
+
+  assign line_advance = state == Q_LOOK && !cache_hold && (lookup_valid ? att_free : !lookup_pending && is_store);
+  assign line_load = (state == Q_FIRST && is_global) || line_advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line <= 25'd0;
+      line_lanes <= 16'h0000;
+    end else if (accept) begin
+      line_lanes <= 16'h0000;
+    end else if (line_load) begin
+      line <= pick_line;
+      line_lanes <= pick_lanes;
+    end
+  end
+
   // Sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= Q_IDLE;
       remaining <= 16'h0000;
-      line <= 25'd0;
-      line_lanes <= 16'h0000;
       wait_entry <= 6'd0;
       store_left <= 16'h0000;
       issued <= 1'b0;
@@ -388,8 +433,8 @@ module ulm_lsu_seq #(
         issued <= 1'b1;
       end
       case (state)
-        Q_FIRST, Q_PICK: begin
-          if (state == Q_FIRST && (request_error || request_empty)) begin
+        Q_FIRST: begin
+          if (request_error || request_empty) begin
             if (att_free) begin
               state <= Q_IDLE;
             end else begin
@@ -400,13 +445,9 @@ module ulm_lsu_seq #(
               remaining <= served_left;
               state <= served_left == 16'h0000 ? Q_IDLE : Q_SHARED;
             end else begin
-              remaining <= remaining_now;
               state <= Q_SHARED;
             end
           end else begin
-            remaining <= remaining_now;
-            line <= pick_line;
-            line_lanes <= pick_lanes;
             state <= Q_LOOK;
           end
         end
@@ -423,13 +464,13 @@ module ulm_lsu_seq #(
             if (lookup_valid) begin
               if (att_free) begin
                 remaining <= served_left;
-                if (served_left != 16'h0000) begin
-                  state <= Q_PICK;
-                end else if (is_store) begin
-                  state <= Q_STORE;
-                  store_left <= head_mask;
-                end else begin
-                  state <= Q_IDLE;
+                if (served_left == 16'h0000) begin
+                  if (is_store) begin
+                    state <= Q_STORE;
+                    store_left <= head_mask;
+                  end else begin
+                    state <= Q_IDLE;
+                  end
                 end
               end
             end else if (lookup_pending) begin
@@ -437,9 +478,7 @@ module ulm_lsu_seq #(
               state <= Q_WAIT;
             end else if (is_store) begin
               remaining <= served_left;
-              if (served_left != 16'h0000) begin
-                state <= Q_PICK;
-              end else begin
+              if (served_left == 16'h0000) begin
                 state <= Q_STORE;
                 store_left <= head_mask;
               end
@@ -455,7 +494,7 @@ module ulm_lsu_seq #(
           end
         end
         Q_WAIT: begin
-          if (!tag_pending[wait_entry]) begin
+          if (!tag_pending[wait_entry[ENTRY_BITS-1:0]]) begin
             state <= Q_LOOK;
           end
         end
@@ -477,6 +516,7 @@ module ulm_lsu_seq #(
       endcase
       if (accept) begin
         state <= Q_FIRST;
+        remaining <= lsu_req_mask;
         issued <= 1'b0;
       end
     end
@@ -610,13 +650,16 @@ module ulm_lsu_seq #(
     ret_words <= mem_words;
   end
 
-  // Response data, one clock gate per lane, cleared by the first access of each request
+  // Response data, one clock gate per lane, cleared by the first access of each request.
+  // The return crossbar gives zero to a lane that does not take data.
+  assign ret_take = ret_read ? ret_lanes : 16'h0000;
+
   for (genvar lane = 0; lane < 16; lane++) begin : g_resp
     logic        capture;
     logic        resp_clk;
     logic [31:0] resp_word;
 
-    assign capture = ret_read && ret_lanes[lane];
+    assign capture = ret_take[lane];
 
     ulm_clock_gate u_resp_gate (
       .clk       (clk),
@@ -627,7 +670,7 @@ module ulm_lsu_seq #(
     );
 
     always_ff @(posedge resp_clk) begin
-      resp_word <= capture ? ret_data[32 * lane +: 32] : 32'd0;
+      resp_word <= ret_data[32 * lane +: 32];
     end
 
     assign lsu_resp_data[32 * lane +: 32] = resp_word;

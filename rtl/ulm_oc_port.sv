@@ -161,13 +161,14 @@ module ulm_oc_port (
     return count;
   endfunction
 
-  // Registered ready
-  logic       in_next_valid;
+  // Registered ready. The port inputs reach it only through the accept and the stall
+  // check of the group being accepted, because the collectors leave little of the cycle.
   logic [1:0] map_next_cycles;
-  logic [1:0] in_next_cycles;
+  logic       in_stalls;
+  logic       port_stalls;
+  logic       ready_if_accept;
+  logic       ready_if_idle;
   logic       ready_next;
-
-  assign in_next_valid = accept || (in_valid && !advance);
 
   always_comb begin
     if (advance) begin
@@ -175,16 +176,15 @@ module ulm_oc_port (
     end else begin
       map_next_cycles = cycles_left(pend0_next, pend1_next, pendw_next, map_same_half, map_after_rd0, map_after_rd1);
     end
-    if (accept) begin
-      in_next_cycles = cycles_left(oc_rd0_valid, oc_rd1_valid, oc_wr_valid, port_same_half, port_after_rd0, port_after_rd1);
-    end else begin
-      in_next_cycles = cycles_left(in_rd0_valid, in_rd1_valid, in_wr_valid, in_same_half, in_after_rd0, in_after_rd1);
-    end
   end
 
-  assign ready_next = in_next_valid
-                    ? (map_next_cycles <= 2'd1 && !pipe_interference && in_next_cycles <= 2'd1)
-                    : (map_next_cycles <= 2'd2);
+  assign in_stalls = cycles_left(in_rd0_valid, in_rd1_valid, in_wr_valid, in_same_half, in_after_rd0, in_after_rd1) > 2'd1;
+  assign port_stalls = port_same_half || port_after_rd0 || port_after_rd1;
+  assign ready_if_accept = map_next_cycles <= 2'd1 && !pipe_interference;
+  assign ready_if_idle = (in_valid && !advance)
+                       ? (map_next_cycles <= 2'd1 && !pipe_interference && !in_stalls)
+                       : (map_next_cycles <= 2'd2);
+  assign ready_next = accept ? (ready_if_accept && !port_stalls) : ready_if_idle;
 
   // P0 control
   always_ff @(posedge clk) begin

@@ -24,12 +24,14 @@ module ulm_remap (
   input  logic [2:0][3:0]  reg_seg,
   input  logic [2:0][6:0]  reg_offset,
   output logic [2:0][6:0]  reg_row,
+  output logic [2:0]       reg_moving,
   output logic [2:0]       reg_copy_source,
 
   // P2 rows of the LSU banks
   input  logic [3:0]       lsu_seg,
   input  logic [15:0][6:0] lsu_offset,
   output logic [15:0][6:0] lsu_row,
+  output logic             lsu_moving,
   output logic [15:0]      lsu_copy_source
 );
 
@@ -57,11 +59,11 @@ module ulm_remap (
     assign moved = moving && reg_offset[port] < move_count;
     assign base = moved ? move_base : seg_base[reg_seg[port]];
     assign reg_row[port] = base + reg_offset[port];
+    assign reg_moving[port] = moving;
     assign reg_copy_source[port] = moving && reg_offset[port] == move_count;
   end
 
   // Shared rows
-  logic lsu_moving;
   logic [6:0] lsu_old_base;
 
   assign lsu_moving = move_active && lsu_seg == move_seg;

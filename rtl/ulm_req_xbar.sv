@@ -18,7 +18,7 @@ module ulm_req_xbar (
   input  logic [15:0]          write_reg,
   input  logic [15:0]          write_fill,
   input  logic [15:0]          write_lsu,
-  input  logic                 write_copy,
+  input  logic [15:0]          write_copy,
   input  logic                 write_clear,
   input  logic [6:0]           wr_row,
   input  logic [15:0]          wr_lanes,
@@ -74,16 +74,20 @@ module ulm_req_xbar (
       end
     end
 
-    // Store data of the LSU, one lane for each half
-    logic [31:0] lsu_low;
-    logic [31:0] lsu_high;
+    // Store data of the LSU, one lane for each half. The grant is folded into the decoded
+    // selects so that each data bit is a single AND-OR over its sources.
+    logic [1:0][15:0] lsu_take;
+    logic [31:0]      lsu_low;
+    logic [31:0]      lsu_high;
 
     always_comb begin
       lsu_low = 32'd0;
       lsu_high = 32'd0;
       for (int lane = 0; lane < 16; lane++) begin
-        lsu_low = lsu_low | ({32{lsu_lane_select[2 * bank] == 4'(lane)}} & lsu_data[32 * lane +: 32]);
-        lsu_high = lsu_high | ({32{lsu_lane_select[2 * bank + 1] == 4'(lane)}} & lsu_data[32 * lane +: 32]);
+        lsu_take[0][lane] = write_lsu[bank] && lsu_lane_select[2 * bank] == 4'(lane);
+        lsu_take[1][lane] = write_lsu[bank] && lsu_lane_select[2 * bank + 1] == 4'(lane);
+        lsu_low = lsu_low | ({32{lsu_take[0][lane]}} & lsu_data[32 * lane +: 32]);
+        lsu_high = lsu_high | ({32{lsu_take[1][lane]}} & lsu_data[32 * lane +: 32]);
       end
     end
 
@@ -93,23 +97,23 @@ module ulm_req_xbar (
     logic [1:0]  write_halves;
     logic [63:0] write_data;
 
-    assign write_any = write_reg[bank] | write_fill[bank] | write_lsu[bank] | write_copy | write_clear;
+    assign write_any = write_reg[bank] | write_fill[bank] | write_lsu[bank] | write_copy[bank] | write_clear;
 
     // The arbiter grants at most one write source to a bank, so the selects are one-hot
     always_comb begin
       write_row = ({7{write_reg[bank]}} & wr_row)
                 | ({7{write_fill[bank]}} & fill_row)
                 | ({7{write_lsu[bank]}} & lsu_row[bank])
-                | ({7{write_copy}} & copy_target_row)
+                | ({7{write_copy[bank]}} & copy_target_row)
                 | ({7{write_clear}} & clear_row);
       write_halves = ({2{write_reg[bank]}} & wr_lanes[2 * PAIR +: 2])
                    | ({2{write_fill[bank]}} & fill_halves)
                    | ({2{write_lsu[bank]}} & lsu_halves[bank])
-                   | {2{write_copy | write_clear}};
+                   | {2{write_copy[bank] | write_clear}};
       write_data = ({64{write_reg[bank]}} & wr_data[64 * PAIR +: 64])
                  | ({64{write_fill[bank]}} & {2{fill_data[32 * PAIR +: 32]}})
-                 | ({64{write_lsu[bank]}} & {lsu_high, lsu_low})
-                 | ({64{write_copy}} & bank_read_data[bank]);
+                 | {lsu_high, lsu_low}
+                 | ({64{write_copy[bank]}} & bank_read_data[bank]);
     end
 
     always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@ module ulm_ret_xbar (
   input  logic              rd1_half,
   input  logic              rd1_err,
   input  logic [15:0][4:0]  lsu_word,
+  input  logic [15:0]       lsu_take,
   output logic [511:0]      rd0_data,
   output logic [511:0]      rd1_data,
   output logic [511:0]      lsu_data
@@ -36,7 +37,8 @@ module ulm_ret_xbar (
     assign words[16 + bank] = bank_read_data[bank][63:32];
   end
 
-  // Decoded selects keep the 32-to-1 select an AND-OR tree
+  // Decoded selects keep the 32-to-1 select an AND-OR tree. A lane that takes no data
+  // selects nothing and returns zero.
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     logic [31:0] select;
     logic [31:0] word;
@@ -44,7 +46,7 @@ module ulm_ret_xbar (
     always_comb begin
       word = 32'd0;
       for (int index = 0; index < 32; index++) begin
-        select[index] = lsu_word[lane] == 5'(index);
+        select[index] = lsu_take[lane] && lsu_word[lane] == 5'(index);
         word = word | ({32{select[index]}} & words[index]);
       end
     end

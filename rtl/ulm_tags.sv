@@ -1,6 +1,6 @@
 // Cache tags in flops: fully associative lookup, victim choice and line states
 module ulm_tags #(
-  parameter int TAG_ENTRIES = 64
+  parameter int TAG_ENTRIES = 32
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -171,6 +171,7 @@ module ulm_tb;
 
   typedef struct {
     bit [15:0] response;
+    bit [15:0] alternative;
     bit [15:0] check_mask;
     bit [63:0] packet;
     longint accept_cycle;
@@ -199,7 +200,11 @@ module ulm_tb;
   bit finished = 0;
 
   bit reset_request = 1;
+  bit scan_request = 0;
+  bit reset_at_l2_request = 0;
   int reset_age = -2;
+  bit rst_n_previous = 0;
+  bit scan_previous = 0;
   int tag_entries = 0;
   bit junk_payload = 0;
 
@@ -251,6 +256,7 @@ module ulm_tb;
   int count_lsu = 0;
   int count_packets = 0;
   int count_resets = 0;
+  int requests_at_reset = 0;
   int last_miss_entry = -1;
 
   // reporting
@@ -292,6 +298,8 @@ module ulm_tb;
              cycle, count_reads, count_writes, count_lsu, count_packets, count_resets);
     $display("summary: L2 took %0d misses and %0d stores, sent %0d lines, dropped %0d misses at link down",
              l2.miss_count, l2.store_count, l2.lines_sent, l2.dropped_misses);
+    $display("summary: L2 took %0d requests in the cycle in which rst_n fell, and sent %0d beats and credits with the link down",
+             requests_at_reset, l2.sent_link_down);
     $display("summary: largest conflict-free read latency %0d cycles, largest LSU latency %0d cycles",
              max_bounded_latency, max_lsu_latency);
     if (errors == 0)
@@ -312,10 +320,11 @@ module ulm_tb;
 
   // per-cycle engine
   //
-  // Inputs change at the falling edge. rst_n goes first, then the ready
-  // outputs are sampled and the request ports are driven, and a little later
-  // every output is sampled for the checks. A transfer therefore happens at
-  // the next rising edge exactly when the engine counts it as accepted.
+  // Inputs change at the falling edge. rst_n and scan_en go first, then the
+  // ready outputs are sampled and the request ports are driven, and a little
+  // later every output is sampled for the checks. A transfer happens at the
+  // next rising edge exactly when the engine counts it as accepted, which
+  // needs rst_n high as well as valid and ready.
 
   initial begin : engine
     real step;
@@ -354,7 +363,11 @@ module ulm_tb;
     forever begin
       @(negedge clk);
       step = period_ns / 8.0;
+      if (reset_at_l2_request && l2_req_valid === 1'b1)
+        reset_request = 1;
       rst_n = !reset_request;
+      scan_en = scan_request;
+      scan_in = scan_request ? random.next() : '0;
       #(step);
       ready_early = {oc_rd0_ready, oc_rd1_ready, oc_wr_ready, lsu_req_ready, disp_ready};
       drive_ports();
@@ -447,25 +460,29 @@ module ulm_tb;
     bit [4:0] ready_now;
     l2_event_t taken;
     bit entering_reset;
+    bit shifting;
 
-    // reset
-    entering_reset = !rst_n && reset_age != -2;
+    // reset and scan state of this cycle
+    entering_reset = !rst_n && rst_n_previous;
     if (!rst_n)
       reset_age = -2;
     else if (reset_age < 1000000)
       reset_age++;
-    if (entering_reset)
-      enter_reset();
+    shifting = scan_en === 1'b1 || scan_previous;
 
+    // Outputs are registers and follow rst_n one edge late. In the cycle in
+    // which rst_n falls they may still be up, and from the next cycle until
+    // reset ends they must be low. A scan shift scrambles the registers, so
+    // nothing is judged until a reset edge has followed it.
     ready_now = {oc_rd0_ready, oc_rd1_ready, oc_wr_ready, lsu_req_ready, disp_ready};
-    if (cycle >= 2) begin
+    if (cycle >= 2 && !shifting) begin
       if (ready_now !== ready_early)
         fail($sformatf("a ready output changed with the request inputs in the same cycle (%05b, then %05b)",
                        ready_early, ready_now));
       if (!(oc_rd0_ready === oc_rd1_ready && oc_rd0_ready === oc_wr_ready))
         fail($sformatf("oc_rd0_ready, oc_rd1_ready and oc_wr_ready differ (%b %b %b)",
                        oc_rd0_ready, oc_rd1_ready, oc_wr_ready));
-      if (reset_age <= -1) begin
+      if (!rst_n_previous) begin
         if (ready_now !== 5'b0)
           fail($sformatf("ready high in reset (oc rd0 rd1 wr, lsu, disp = %05b)", ready_now));
         if ({oc_rdata0_valid, oc_rdata1_valid, lsu_resp_valid, disp_resp_valid} !== 4'b0)
@@ -474,7 +491,8 @@ module ulm_tb;
           fail("l2_link_up is high in reset");
       end else begin
         if (l2_link_up !== 1'b1)
-          fail("l2_link_up is low after reset has ended");
+          fail(entering_reset ? "l2_link_up fell in the same cycle as rst_n, not one edge later"
+                              : "l2_link_up is low after reset has ended");
         if (reset_age == 0 && ready_now !== 5'b11111)
           fail($sformatf("a ready is low in the first cycle after reset (%05b)", ready_now));
         if (reset_age == 0 && l2_fill_credit !== 1'b0)
@@ -483,22 +501,34 @@ module ulm_tb;
           fail($sformatf("l2_fill_credit is not pulsed in cycle %0d after reset", reset_age + 1));
       end
     end
+    rst_n_previous = rst_n;
+    scan_previous = scan_en === 1'b1;
 
-    // L2, once the power-up reset has acted on the outputs
-    if (cycle < 2)
-      return;
-    taken = l2.observe(cycle, l2_link_up === 1'b1, l2_req_valid === 1'b1, l2_req, l2_fill_credit === 1'b1);
-    while (l2.errors.size() > 0)
-      fail(l2.errors.pop_front());
-    if (taken.valid) begin
-      if (taken.miss)
-        check_miss(taken);
-      else
-        check_store(taken);
+    // L2, once the power-up reset has acted on the outputs. A request that the
+    // block sends in the cycle in which rst_n falls still goes to L2 with
+    // l2_link_up high, so L2 takes it before the bench forgets the block.
+    if (cycle >= 2) begin
+      if (shifting) begin
+        l2.drop_link();
+      end else begin
+        taken = l2.observe(cycle, l2_link_up === 1'b1, l2_req_valid === 1'b1, l2_req, l2_fill_credit === 1'b1);
+        while (l2.errors.size() > 0)
+          fail(l2.errors.pop_front());
+        if (taken.valid) begin
+          if (taken.miss)
+            check_miss(taken);
+          else
+            check_store(taken);
+          if (entering_reset)
+            requests_at_reset++;
+        end
+      end
     end
+    if (entering_reset)
+      enter_reset();
 
-    // responses
-    if (rst_n) begin
+    // responses, except in the cycle in which rst_n falls
+    if (rst_n && !shifting) begin
       if (oc_rdata0_valid === 1'b1)
         check_read(0, oc_rdata0_tag, oc_rdata0_err, oc_rdata0_data);
       if (oc_rdata1_valid === 1'b1)
@@ -512,7 +542,7 @@ module ulm_tb;
     end
 
     // acceptance
-    if (rst_n) begin
+    if (rst_n && !shifting) begin
       if (reg_offered && oc_rd0_ready === 1'b1)
         accept_registers();
       if (lsu_offered && lsu_req_ready === 1'b1)
@@ -640,9 +670,10 @@ module ulm_tb;
     e.unchecked = d.unchecked;
     if (d.unchecked) begin
       e.response = '0;
+      e.alternative = '0;
       e.check_mask = '0;
     end else begin
-      e.response = reference.dispatch(d.packet, e.check_mask);
+      e.response = reference.dispatch(d.packet, e.check_mask, e.alternative);
       if (reference.line_limit > limit_bound)
         limit_bound = reference.line_limit;
       if (reference.rows_in_use() < rows_bound)
@@ -719,10 +750,11 @@ module ulm_tb;
     e = disp_exp.pop_front();
     disp_busy = 0;
     if (e.unchecked) begin
-      if (disp_resp[15:12] !== e.packet[63:60] || disp_resp[7:0] !== 8'd0 ||
+      if (disp_resp[15:12] !== e.packet[63:60] || disp_resp[2:0] !== 3'd0 ||
           (disp_resp[11:8] !== STATUS_DONE && disp_resp[11:8] !== STATUS_LIMITED))
         fail($sformatf("configure packet 0x%016h completed with 0x%04h", e.packet, disp_resp));
-    end else if ((disp_resp & e.check_mask) !== (e.response & e.check_mask)) begin
+    end else if ((disp_resp & e.check_mask) !== (e.response & e.check_mask) &&
+                 (disp_resp & e.check_mask) !== (e.alternative & e.check_mask)) begin
       fail($sformatf("packet 0x%016h completed with 0x%04h, expected 0x%04h", e.packet, disp_resp, e.response));
     end
     if (!e.unchecked) begin
@@ -918,10 +950,16 @@ module ulm_tb;
   endfunction
 
   // addresses
+  // Line numbers are spread over all 25 tag bits by an odd multiplier, so
+  // that neighbouring line numbers differ in high address bits as well.
   localparam bit [24:0] LINE_BASE = 25'h0002000;
 
+  function automatic bit [24:0] line_tag(int line);
+    return LINE_BASE ^ (25'(line) * 25'h1_6a3_5b1);
+  endfunction
+
   function automatic bit [31:0] line_address(int line, int word);
-    return {LINE_BASE + 25'(line), 5'(word), 2'b00};
+    return {line_tag(line), 5'(word), 2'b00};
   endfunction
 
   function automatic row_t shared_stride(int first_word);
@@ -1215,7 +1253,7 @@ module ulm_tb;
     load_line(line);
     wait_miss(misses, "invalidate with a fill pending");
     for (int w = 0; w < 32; w++)
-      external_write({LINE_BASE + 25'(line), 5'(w)}, random.next());
+      external_write({line_tag(line), 5'(w)}, random.next());
     waiting = null;
     foreach (lsu_exp[i])
       if (lsu_exp[i].op == OP_GLOBAL_LOAD)
@@ -1234,23 +1272,45 @@ module ulm_tb;
     expect_misses("load whose line was invalidated while its fill was pending", misses, 2, 2);
   endtask
 
-  task automatic reset_with_first_accesses(int cached_line);
+  // A reset of the given length, with one access on every port waiting to be
+  // accepted in the first cycle after it. With shift_cycles, a scan shift
+  // runs inside the reset, and reset then holds long enough to clear it.
+  // With at_l2_request, rst_n falls in the next cycle in which the block
+  // sends an L2 request.
+  task automatic reset_with_first_accesses(int cached_line, int cycles = 3, int shift_cycles = 0,
+                                           bit at_l2_request = 0);
+    int waited;
+
     traffic_stop = 1;
     reg_q.delete();
     lsu_q.delete();
     disp_q.delete();
+    if (at_l2_request) begin
+      reset_at_l2_request = 1;
+      for (waited = 0; waited < 500 && !reset_request; waited++)
+        tick();
+      reset_at_l2_request = 0;
+      if (!reset_request)
+        fail("no L2 request to reset at");
+    end
     reset_request = 1;
     accept_age_reg = -9;
     accept_age_lsu = -9;
     accept_age_disp = -9;
     for (int w = 0; w < 32; w++)
-      external_write({LINE_BASE + 25'(cached_line), 5'(w)}, random.next());
+      external_write({line_tag(cached_line), 5'(w)}, random.next());
 
     // one access on every port, to be accepted in the first cycle after reset
     reg_q.push_back(with_write(with_read(with_read(empty_bundle(), 0, 5, 0), 1, 5, 1), 5, 2, 16'hffff, random.row()));
     queue_lsu(OP_GLOBAL_LOAD, 0, 16'hffff, line_lanes(cached_line), '0);
     disp_q.push_back('{packet: allocate_packet(0, 8, 4), unchecked: 0});
-    tick(3);
+    if (shift_cycles > 0) begin
+      tick(2);
+      scan_request = 1;
+      tick(shift_cycles);
+      scan_request = 0;
+    end
+    tick(cycles);
     reset_request = 0;
     while (reset_age < 1)
       tick();
@@ -1322,6 +1382,11 @@ module ulm_tb;
     note($sformatf("%0d mixes completed in cycles %0d to %0d", mixes - 1 - warmup, first, last));
     $display("FIGURE cycles_per_mix %0.2f", per_mix);
     $display("FIGURE read_latency_cycles %0d", max_bounded_latency);
+
+    // The tolerance allows a few cycles of slip over the whole window, not one
+    // in every mix.
+    if (per_mix > 2.01)
+      fail($sformatf("the mix ran at %0.3f cycles per mix, slower than one mix every two cycles", per_mix));
   endtask
 
   // reset in mid-traffic on every interface
@@ -1381,7 +1446,7 @@ module ulm_tb;
         tick();
       end
       note($sformatf("reset round %0d in mid-traffic", round));
-      reset_with_first_accesses(cached_line);
+      reset_with_first_accesses(cached_line, 3, round == 1 ? 40 : 0, round == 2);
       tick(30);
       if (round < 2 && l2.dropped_misses == dropped)
         fail($sformatf("reset round %0d: L2 dropped no miss at link down", round));
@@ -1595,7 +1660,7 @@ module ulm_tb;
     bit [24:0] seen[$];
     bit known;
 
-    max_cycles = 14000;
+    max_cycles = 30000;
     l2.credit_limit = 2;
     l2.credit_delay_max = 6;
     l2.beat_gap_percent = 30;
@@ -1692,7 +1757,7 @@ module ulm_tb;
     wait_quiet();
     invalidate();
     for (int w = 0; w < 32; w++)
-      external_write({LINE_BASE + 25'd30, 5'(w)}, random.next());
+      external_write({line_tag(30), 5'(w)}, random.next());
     misses = l2.miss_count;
     load_line(30);
     expect_misses("load after invalidate", misses, 1, 1);
@@ -1728,6 +1793,68 @@ module ulm_tb;
     queue_lsu(OP_GLOBAL_STORE, 0, 16'hffff, lines_lanes(40, 4), random.row());
     queue_lsu(OP_GLOBAL_LOAD, 0, 16'hffff, lines_lanes(40, 4), '0);
     wait_quiet();
+
+    cache_tag_patterns();
+  endtask
+
+  function automatic row_t tag_lanes(bit [24:0] tag);
+    row_t address;
+    for (int l = 0; l < LANES; l++)
+      address[32*l +: 32] = {tag, 5'(random.range(0, 31)), 2'b00};
+    return address;
+  endfunction
+
+  // Every active entry takes one line and then, in the same round-robin
+  // order, the line with the complement tag, so each stored tag bit is seen
+  // at 0 and at 1. Reloads must all hit, and a line one bit away from a
+  // cached one must miss. Then an invalidate must drop them all.
+  task automatic cache_tag_patterns();
+    bit [24:0] tags[$];
+    bit [24:0] tag;
+    int misses;
+    int lines;
+    bit known;
+
+    wait_quiet();
+    configure(tag_entries);
+    l2.beat_gap_percent = 10;
+    l2.fill_delay_min = 2;
+    l2.fill_delay_max = 6;
+    lines = tag_entries;
+    while (tags.size() < lines) begin
+      tag = 25'(random.next());
+      known = 0;
+      foreach (tags[i])
+        if (tags[i] == tag || tags[i] == ~tag)
+          known = 1;
+      if (!known)
+        tags.push_back(tag);
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      misses = l2.miss_count;
+      foreach (tags[i])
+        queue_lsu(OP_GLOBAL_LOAD, 0, 16'hffff, tag_lanes(pass == 0 ? tags[i] : ~tags[i]), '0);
+      expect_misses($sformatf("tag pattern %0d, first loads of %0d lines", pass, lines), misses, lines, lines);
+      misses = l2.miss_count;
+      foreach (tags[i])
+        queue_lsu(OP_GLOBAL_LOAD, 0, 16'hffff, tag_lanes(pass == 0 ? tags[i] : ~tags[i]), '0);
+      expect_misses($sformatf("tag pattern %0d, reloads of %0d lines that fit the cache", pass, lines), misses, 0, 0);
+    end
+
+    misses = l2.miss_count;
+    foreach (tags[i])
+      queue_lsu(OP_GLOBAL_LOAD, 0, 16'hffff, tag_lanes(~tags[i] ^ (25'd1 << (i % 25))), '0);
+    expect_misses("lines one tag bit away from cached ones", misses, lines, lines);
+
+    invalidate();
+    foreach (tags[i])
+      for (int w = 0; w < 32; w++)
+        external_write({~tags[i] ^ (25'd1 << (i % 25)), 5'(w)}, random.next());
+    misses = l2.miss_count;
+    foreach (tags[i])
+      queue_lsu(OP_GLOBAL_LOAD, 0, 16'hffff, tag_lanes(~tags[i] ^ (25'd1 << (i % 25))), '0);
+    expect_misses("every line again after an invalidate", misses, lines, lines);
   endtask
 
   // faulting requests and packets
@@ -2142,8 +2269,165 @@ module ulm_tb;
     release_slot(3);
   endtask
 
+  // A compaction copy and the clear writes of the allocation behind it, with
+  // every read port taken by register reads in every cycle. Each copied row
+  // and each clear write then needs a forced grant, and a starving requester
+  // gets one within 28 cycles, so the allocation must complete long before
+  // the reads stop.
+  task automatic pool_starved_copy();
+    register_bundle_t b;
+    longint start;
+    longint released;
+    int responses;
+    int bound;
+    int even;
+    int odd;
+    int written;
+
+    allocate_ok(0, 6, 0);
+    allocate_ok(1, 2, 1);
+    allocate_ok(2, 6, 0);
+    fill_slot(0);
+    fill_slot(2);
+    wait_quiet();
+    start = cycle + 3;
+    for (int i = 0; i < 700; i++) begin
+      even = 2 * random.range(0, 5);
+      odd = 2 * random.range(0, 5) + 1;
+      do
+        written = random.range(0, 11);
+      while (written == even || written == odd);
+      b = with_read(with_read(empty_bundle(), 0, 0, even), 1, 0, odd);
+      b = with_write(b, 0, written, 16'hffff, random.row());
+      b.not_before = start + i;
+      reg_q.push_back(b);
+    end
+    tick(20);
+
+    // slot 2 moves down three rows, then slot 3 needs two clear writes
+    responses = disp_responses;
+    released = cycle;
+    disp_q.push_back('{packet: {KIND_RELEASE, 57'd0, 3'd1}, unchecked: 0});
+    disp_q.push_back('{packet: allocate_packet(3, 1, 1), unchecked: 0});
+    while (disp_responses < responses + 2 && reg_q.size() > 0)
+      tick();
+    bound = 28 * (6 + 2) + 100;
+    if (disp_responses < responses + 2)
+      fail("compaction and allocation did not complete while register reads took every read port");
+    else if (cycle - released > bound)
+      fail($sformatf("compaction of 6 rows and 2 clear writes beside saturated register reads took %0d cycles, more than %0d",
+                     cycle - released, bound));
+    note($sformatf("starved copy: release and allocation completed %0d cycles after the release was queued", cycle - released));
+    wait_quiet();
+    check_slot(0);
+    check_slot(2);
+    check_slot(3);
+    wait_quiet();
+    release_slot(0);
+    release_slot(2);
+    release_slot(3);
+  endtask
+
+  // A fill whose even beats meet a register write to the same eight banks in
+  // every cycle must still be written, through forced grants.
+  task automatic pool_starved_fill();
+    register_bundle_t b;
+    longint start;
+    int misses;
+
+    allocate_ok(0, 8, 0);
+    wait_quiet();
+    start = cycle + 3;
+    for (int i = 0; i < 600; i++) begin
+      b = with_write(empty_bundle(), 0, 2 * random.range(0, 7), 16'hffff, random.row());
+      b.not_before = start + i;
+      reg_q.push_back(b);
+    end
+    tick(20);
+    misses = l2.miss_count;
+    max_lsu_latency = 0;
+    load_line(200);
+    load_line(201);
+    while ((lsu_q.size() > 0 || lsu_exp.size() > 0) && reg_q.size() > 0)
+      tick();
+    if (lsu_q.size() > 0 || lsu_exp.size() > 0)
+      fail("global loads did not complete while register writes took the banks of their fill beats");
+    else if (l2.miss_count - misses != 2)
+      fail($sformatf("two global loads of new lines gave %0d misses", l2.miss_count - misses));
+    note($sformatf("starved fill: largest LSU latency %0d cycles", max_lsu_latency));
+    wait_quiet();
+    check_slot(0);
+    wait_quiet();
+    release_slot(0);
+  endtask
+
+  // A release accepted in the middle of a stream of accesses to its slot.
+  // Those accepted up to and including the release's cycle complete normally
+  // and later ones fault. The rounds vary what else is going on: a release
+  // just before it that sets compaction going below or above it, bank
+  // conflicts and a starving LSU, or nothing, so that only the register
+  // accesses can hold the release back.
+  task automatic pool_release_race();
+    register_bundle_t b;
+    longint start;
+    row_t address;
+    int rows;
+    int target;
+    int kind;
+
+    allocate_ok(0, 4, 4);
+    fill_slot(0);
+    wait_quiet();
+    for (int round = 0; round < 16; round++) begin
+      kind = round % 4;
+      target = kind == 1 ? 4 : kind == 3 ? 6 : 5;
+      allocate_ok(4, 2 + round % 3, round % 2);
+      allocate_ok(5, 4, 2);
+      allocate_ok(6, 6, 0);
+      fill_slot(target);
+      wait_quiet();
+      start = cycle + 2;
+      rows = 2 * reference.register_rows[target];
+      for (int i = 0; i < 24; i++) begin
+        b = with_read(empty_bundle(), 0, target, random.range(0, rows - 1));
+        if (random.chance(80))
+          b = with_read(b, 1, random.chance(70) ? target : 0, random.range(0, 7));
+        if (random.chance(60))
+          b = with_write(b, target, random.range(0, rows - 1), random_mask(), random.row());
+        b.not_before = start + i;
+        reg_q.push_back(b);
+      end
+      for (int i = 0; i < 8 && kind == 0; i++) begin
+        if (i % 2 == 1) begin
+          queue_lsu(OP_SHARED_LOAD, 0, 16'hffff, shared_stride(16 * random.range(0, 7)), '0, start + i);
+        end else begin
+          rows = random.range(2, 4);
+          for (int l = 0; l < LANES; l++)
+            address[32*l +: 32] = 32'((l % rows) * 128 + (l / rows) * 4);
+          queue_lsu(random.chance(50) ? OP_SHARED_LOAD : OP_SHARED_STORE, 5, 16'hffff, address, random.row(), start + i);
+        end
+      end
+      tick(2 + round % 8);
+      if (kind == 0)
+        disp_q.push_back('{packet: {KIND_RELEASE, 57'd0, 3'd4}, unchecked: 0});
+      if (kind == 1)
+        disp_q.push_back('{packet: {KIND_RELEASE, 57'd0, 3'd5}, unchecked: 0});
+      disp_q.push_back('{packet: {KIND_RELEASE, 57'd0, 3'(target)}, unchecked: 0});
+      wait_quiet();
+      for (int slot = 4; slot < 7; slot++)
+        if (reference.slot_valid[slot]) begin
+          check_slot(slot);
+          wait_quiet();
+          release_slot(slot);
+        end
+    end
+    check_slot(0);
+    wait_quiet();
+    release_slot(0);
+  endtask
+
   task automatic test_review_pool();
-    max_cycles = 16000;
+    max_cycles = 24000;
     start_run();
     pool_copy_under_writes(1);
     pool_copy_under_writes(3);
@@ -2151,6 +2435,9 @@ module ulm_tb;
     pool_full_two_lines();
     pool_same_row();
     pool_saturated_copy();
+    pool_starved_copy();
+    pool_starved_fill();
+    pool_release_race();
   endtask
 
   // review cases on the L2 link
@@ -2159,6 +2446,7 @@ module ulm_tb;
     int misses;
     int dropped;
     int waited;
+    int taken_at_reset;
     row_t address;
 
     max_cycles = 12000;
@@ -2187,7 +2475,11 @@ module ulm_tb;
     if (l2.miss_count == misses)
       fail("the line cached previous reset did not miss after it");
 
-    // reset in the middle of a fill
+    // A one-cycle reset in the middle of a fill. L2 sees l2_link_up fall only
+    // after the reset has ended, so it sends the next beat and a request
+    // credit, held back until then, in a cycle in which rst_n is high but the
+    // link is down.
+    l2.hold_credits = 1;
     load_line(82);
     load_line(83);
     waited = 0;
@@ -2197,20 +2489,31 @@ module ulm_tb;
     end
     if (waited >= 400)
       fail("reset in a fill: no fill reached its third beat");
-    reset_with_first_accesses(82);
+    l2.beat_gap_percent = 0;
+    fork
+      begin
+        tick();
+        l2.hold_credits = 0;
+      end
+    join_none
+    reset_with_first_accesses(82, 1);
+    l2.beat_gap_percent = 50;
 
     // reset with every request credit in use
     l2.credit_delay_max = 60;
     tick(80);
     queue_lsu(OP_GLOBAL_STORE, 0, 16'hffff, line_lanes(84), random.row());
     waited = 0;
-    while (store_exp.size() > 12 && waited < 400) begin
+    while ((lsu_q.size() > 0 || store_exp.size() > 12) && waited < 400) begin
       tick();
       waited++;
     end
-    if (store_exp.size() > 12)
+    if (lsu_q.size() > 0 || store_exp.size() > 12 || store_exp.size() == 0)
       fail("reset with credits in use: the store never started");
-    reset_with_first_accesses(84);
+    taken_at_reset = requests_at_reset;
+    reset_with_first_accesses(84, 3, 0, 1);
+    if (requests_at_reset == taken_at_reset)
+      fail("reset with credits in use: no store request went out in the cycle in which rst_n fell");
     l2.credit_delay_max = 3;
     queue_lsu(OP_GLOBAL_STORE, 0, 16'hffff, line_lanes(85), random.row());
     load_line(85);

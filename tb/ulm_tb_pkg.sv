@@ -72,8 +72,9 @@ package ulm_tb_pkg;
 
   // An L2 built to the link rules of the interface. It drives its inputs to
   // the block from the state it had at the end of the previous cycle, as a
-  // registered L2 would, so it can still send a beat or a credit in the first
-  // cycle of a reset.
+  // registered L2 would. It learns of a reset only from l2_link_up, which
+  // falls one edge after rst_n, so it takes a request sent in the cycle in
+  // which rst_n falls and can send a beat or a credit in the cycle after.
   class l2_model;
     int credit_limit = 4;
     int fill_delay_min = 6;
@@ -81,6 +82,7 @@ package ulm_tb_pkg;
     int beat_gap_percent = 0;
     int credit_delay_max = 2;
     bit hold_fills = 0;
+    bit hold_credits = 0;
 
     word_t memory[bit [29:0]];
     random_source random;
@@ -108,6 +110,7 @@ package ulm_tb_pkg;
     int store_count;
     int lines_sent;
     int dropped_misses;
+    int sent_link_down;
     string errors[$];
 
     function new(random_source random);
@@ -117,6 +120,7 @@ package ulm_tb_pkg;
       store_count = 0;
       lines_sent = 0;
       dropped_misses = 0;
+      sent_link_down = 0;
     endfunction
 
     function word_t read(bit [29:0] word);
@@ -161,7 +165,7 @@ package ulm_tb_pkg;
       if (credits_owed > 0) begin
         req_credit = 1;
         credits_owed--;
-      end else if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      end else if (!hold_credits && credit_due.size() > 0 && credit_due[0] <= cycle) begin
         req_credit = 1;
         void'(credit_due.pop_front());
       end
@@ -192,6 +196,7 @@ package ulm_tb_pkg;
       if (!link_up) begin
         if (req_valid)
           errors.push_back("l2_req_valid while l2_link_up is low");
+        sent_link_down += int'(fill_valid) + int'(req_credit);
         drop_link();
         return taken;
       end
