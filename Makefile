@@ -11,9 +11,9 @@ export TMPDIR := /tmp
 
 all: test
 
-# RTL bench through the sign-off command
+# RTL bench, its coverage and mutants through the sign-off command
 test:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/test
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only mutants --out $(BUILD)/signoff/mutants
