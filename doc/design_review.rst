@@ -9,8 +9,12 @@ finding with its failing case, its severity, the fix that went into the
 specification (or the reason for none) and the test or run that covers it.
 
 The bench runs are named by their plusargs, and ``make model`` runs the
-pipeline and message models described on the model page. None of these
-has run yet, so every status reads "planned" until results exist.
+pipeline and message models described on the model page. The status gives
+the last result. The bench results are from ``signoff run --only
+design,bench,coverage,mutants`` on commit 4a32128, in which all ten bench
+runs pass. The model results are from the last ``make model``, in which
+both models pass with F1 to F5 applied and every restored rule fails as
+expected. Rows F1 to F5 are the findings of the models themselves.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +36,7 @@ has run yet, so every status reads "planned" until results exist.
      - A granted copy read reserves all 16 write ports in c+2. A register
        write that needs a port in that cycle waits one cycle.
      - ``test=review_pool``, ``make model``
-     - planned
+     - review_pool passes on 4a32128, model passes
    * - R2
      - Entry 7 (row 120) has a miss outstanding when an allocation shrinks
        the cache and gives row 120 to a new slot. The fill lands afterwards
@@ -41,7 +45,7 @@ has run yet, so every status reads "planned" until results exist.
      - The allocator takes a cache row only when no miss is pending on its
        entry, and waits for that fill to land.
      - ``test=review_pool``
-     - planned
+     - review_pool passes on 4a32128
    * - R3
      - Segments reach row 127, or a configure packet sets zero lines. A
        global load then misses with no entry to fill and blocks the in-order
@@ -51,7 +55,7 @@ has run yet, so every status reads "planned" until results exist.
        is at least one, and the lanes of each line retire when that line hits
        so that a load over two lines completes with one row.
      - ``test=review_pool``
-     - planned
+     - review_pool passes on 4a32128
    * - R4
      - A read and a write of the same register row are accepted in one cycle
        and both granted, so a macro sees the same read and write address on
@@ -60,7 +64,7 @@ has run yet, so every status reads "planned" until results exist.
      - The macros are never asked to read and write one row on one edge. The
        younger access waits one cycle.
      - ``test=review_pool``, ``make model``
-     - planned
+     - review_pool passes on 4a32128, model passes
    * - R5
      - Two reads in the same half plus a stride-one shared load need 24
        accesses to banks 0 to 7, so the required mix takes three cycles
@@ -69,7 +73,7 @@ has run yet, so every status reads "planned" until results exist.
      - The mix is read with its two reads in opposite halves. Two reads in
        one half are a bank conflict and cost a cycle.
      - ``test=workload``, ``test=conflict``
-     - planned
+     - both pass on 4a32128, ``bench_cycles_per_mix`` 2.00
    * - R6
      - A reset in mid-traffic with misses and fills in flight. L2 is not
        reset, so the two sides' credit counts disagree and the first miss
@@ -79,7 +83,7 @@ has run yet, so every status reads "planned" until results exist.
        the block's misses and credits while the link is low, and each side
        grants its credits after the link is up.
      - ``test=review_link``, ``make model``
-     - planned
+     - review_link passes on 4a32128, model passes
    * - R7
      - ``rst_n`` is asserted while lines are valid. The enables of the tag and
        fill buffer clock gates come from logic that is itself in reset, so the
@@ -87,8 +91,8 @@ has run yet, so every status reads "planned" until results exist.
        stale data.
      - serious
      - Every clock gate is open while ``rst_n`` is low.
-     - ``test=review_link``
-     - planned
+     - ``test=review_link``, ``test=reset``
+     - both pass on 4a32128
    * - R8
      - With the collectors saturating the register pipe, an LSU load and a
        copy both earn forced grants. The copy read, the LSU read and the
@@ -99,7 +103,7 @@ has run yet, so every status reads "planned" until results exist.
        pipe, a copy's read and its reserved write counting as two. Case 6
        tightens this.
      - ``test=review_pool``, ``make model``
-     - planned
+     - review_pool passes on 4a32128, model passes. Worst conflict-free read latency over all bench runs is 7
    * - R9
      - Macro clock pins joined 30 to 50 ps ahead of their request registers
        make a spread of 120 ps against 80 ps. The offset is buffer delay, so
@@ -110,9 +114,8 @@ has run yet, so every status reads "planned" until results exist.
        spread covers all sinks, and hold at the macro inputs is closed with
        about three buffers for each request register bit.
      - clock report over all flops and the 32 macro clock pins in both modes,
-       and the hold buffer report, from the first full pass through clock
-       tree synthesis (not yet run)
-     - planned
+       and the hold buffer report, after clock tree synthesis
+     - not yet run. Only a trial tree and hold repair on the trial placement exist (5,198 hold buffers predicted)
    * - R10
      - The LSU return crossbar (14 cells a bit), the write data crossbar (9
        cells a bit) and about 6,000 hold buffers put the block near 53,000
@@ -122,17 +125,16 @@ has run yet, so every status reads "planned" until results exist.
      - The budget counts these cells, ``TAG_ENTRIES`` is set to come nearest
        50,000 cells as placed, and the starting utilization is taken from the
        scan netlist's area.
-     - cell count at the first synthesis and placement and the
-       ``TAG_ENTRIES`` setting that follows, recorded in runs/ (not yet run)
-     - planned
+     - cell count of the trial placement (``make place``), then of the
+       routed block
+     - open. ``TAG_ENTRIES`` is 32. The trial placement on RTL from before 4a32128 predicts 85,809 cells with tree and hold buffers, far above 50,000. The final count is not yet run
    * - R11
      - The port table put ``clk`` on the west edge and the floorplan put it
        at the middle of the south edge.
      - minor
      - ``clk`` is at the middle of the south edge.
-     - floorplan check of pin sides, ``scripts/check_floorplan`` (not yet
-       run)
-     - planned
+     - ``make floorplan-check``
+     - passes on the placed trial database
    * - case 1
      - Global stores have no path to L2, so their data never leaves the
        block.
@@ -140,7 +142,7 @@ has run yet, so every status reads "planned" until results exist.
      - ``l2_req`` carries one store request for each active lane, in order
        with the misses.
      - ``test=review_link``
-     - planned
+     - review_link passes on 4a32128
    * - case 2
      - L2 throws away the fill credits that the block grants when the link
        starts, so the first miss hangs.
@@ -148,18 +150,20 @@ has run yet, so every status reads "planned" until results exist.
      - ``l2_link_up`` rises first and the two ``l2_fill_credit`` pulses
        follow. L2 counts credits only while the link is up.
      - ``test=review_link``, ``make model``
-     - planned
+     - review_link passes on 4a32128, model passes
    * - case 3
      - A copy moves row 10 to row 8 with its read in cycle 0 and its write
        in cycle 2. A register write mapped in P1 in cycle 2 still gets row 10,
        is granted in cycle 3 and updates the abandoned row, and later reads of
        row 8 miss the write.
      - serious
-     - In the cycle after the copy's write, a one-entry redirect sends
-       accesses to the just-moved row to its new row. A write to the row
-       granted in the cycle after the copy's read cancels the copy's write.
+     - Rows are formed in P2 from the registered segment and offset, so
+       every attempt uses the current moved count. The redirect register of
+       the earlier fix is not needed and does not exist. A write to the row
+       granted in the cycle after the copy's read is merged into the copy
+       (F3).
      - ``test=review_pool``, ``make model``
-     - planned
+     - review_pool passes on 4a32128. The model checks the redirect, not the P2 mapping of the RTL
    * - case 4
      - An invalidate arrives while a fill is in flight, and the fill later
        marks a stale line valid.
@@ -167,16 +171,17 @@ has run yet, so every status reads "planned" until results exist.
      - An invalidate marks pending entries drop-on-fill, and their fills
        leave them invalid.
      - ``test=review_link``, ``make model``
-     - planned
+     - review_link passes on 4a32128, model passes
    * - case 5
      - A forced copy read of row X while register write B to row X waits in
        c, c+1 and c+2 costs the register pipe three cycles and breaks the
        seven-cycle read.
      - serious
-     - A write to X granted in c+1 cancels the copy's write, so only the
+     - Writes to X wait in the forced read's cycle (F2), and a write to X
+       granted in c+1 is merged into the copy's write (F3), so only the
        reservation in c+2 can cost a cycle.
      - ``test=review_pool``, ``make model``
-     - planned
+     - review_pool passes on 4a32128. Superseded by F2 and F3
    * - case 6
      - The LSU and the copy starve at the same time. Granting each of them
        after four lost cycles, as the no-starvation rule asks, takes three
@@ -186,12 +191,94 @@ has run yet, so every status reads "planned" until results exist.
      - One rotating queue serves the forced grants, with at most one forced
        grant in any eight cycles.
      - ``test=review_pool``, ``make model``
-     - planned
+     - review_pool passes on 4a32128, model passes
+   * - F1
+     - An entry with a same-half pair and a write to its port 1 register
+       waits behind another such entry. ``ready`` is high again, a
+       conflict-free read accepted behind them loses two cycles to their own
+       work, and a forced copy read pushes it to cycle 8.
+     - serious
+     - ``ready`` counts the cycles that older entries still need for their
+       own conflicts.
+     - ``make model`` (``READY_COUNTS_OWN_CYCLES``). No directed bench test
+       yet
+     - in the RTL (``ulm_oc_port``), model passes
+   * - F2
+     - A forced copy read of row X meets an unforced LSU store to row X in
+       the same cycle, the same-row rule refuses the copy and the forced
+       grant is lost.
+     - serious
+     - Writes to the moving segment wait in the cycle of a forced copy
+       read.
+     - ``make model`` (``FORCED_COPY_HOLDS_ROW``). No directed bench test
+       yet
+     - in the RTL (``ulm_arbiter``, whole segment), model passes
+   * - F3
+     - A write to row X every eight cycles, granted in c+1 of each forced
+       copy, cancels every attempt, so compaction and an allocation waiting
+       for it never end.
+     - serious
+     - No cancel. The write granted in c+1 is merged into the copy's write
+       data in c+2.
+     - ``make model`` (``MERGE_WRITE_INTO_COPY``). No directed bench test
+       yet
+     - open. The RTL still cancels the copy (``ulm_arbiter``, ``ulm_alloc``)
+       and has no merge
+   * - F4
+     - An allocation checks its row for a pending fill while a miss picks
+       that entry on the same edge with the old active count, and the fill
+       lands in the new segment.
+     - serious
+     - No miss may pick a taken entry once the allocation is taken up, and
+       pending fills are checked from the next cycle on.
+     - ``make model`` (``SHRINK_LOWERS_FIRST``). No directed bench test yet
+     - closed in the RTL by a cache hold that stops all misses before the
+       check (``ulm_alloc``), not by the model's lowered count. The model
+       has not been run with the hold
+   * - F5
+     - An invalidate that completes only when no entry is valid waits for
+       ever once a load refills a line after the clear and the LSU goes
+       quiet.
+     - serious
+     - The invalidate completes in the cycle after its clear, and a fill
+       finishing on that edge is cleared too.
+     - ``make model`` (``INVALIDATE_COMPLETES_AT_ONCE``). No directed bench
+       test yet
+     - in the RTL (``ulm_alloc``, ``ulm_tags``), model passes
 
-The specification also sets rules that no finding above covers: the
-collector ports' ``ready`` falls ahead of stalls that it can foresee, a
-copy's read counts against the forced-grant allowance even when it was not
-forced, the allocator clears new segments to zero, a release waits for the
-slot's accesses already in the pipe, and ``ren_in`` and ``wen_in`` are held
-low during scan shift. These rules have not been reviewed yet and have no
-test of their own.
+The counterexamples of F1 to F5 are described as bench tests on the model
+page, and the testbench does not contain them yet.
+
+The specification also sets rules that no finding above covers. The
+bench passes with each of them, but that shows less than it seems.
+
+- A release completes after the accesses accepted up to its cycle have been
+  granted. ``test=review_pool`` sends releases into streams of accesses, yet
+  the mutant that stops a release from waiting for register accesses
+  (``u_oc_port.old_epoch_busy`` stuck at 0) survives, so the test does not
+  catch that fault.
+- Every copy read counts against the one-in-eight allowance. The mutant that
+  also charges the cooldown on forced copies survives. The pipeline model
+  passes with and without the copy's share of the allowance.
+- The LSU store's yield to the register pipe and the fill path: the mutant
+  ``u_arbiter.lsu_writes_ask`` stuck at 1 survives.
+- A copy read that was not forced is granted only when no requester is
+  waiting for a forced grant. The RTL checks only that no forced grant is
+  planned or active, so a copy that wins on priority can still take the
+  allowance of a fill or LSU store that has started to starve. This is open.
+- A configure packet completes once every entry above the new limit is
+  invalid. The RTL completes it in the cycle after the new limit is set and
+  drops the entries in the two cycles after that, leaving pending entries
+  to drop-on-fill. An allocation still checks every entry whose row it
+  takes, so no fault has been shown, but the message model assumes the
+  waiting rule. This is open.
+- New segments are cleared to zero before the allocation completes, and
+  ``ren_in`` and ``wen_in`` are held low during scan shift. ``test=reset``
+  runs a scan shift inside a reset, which shows only that the shift causes
+  no macro error, because the pool's contents are dead after reset.
+
+In the same sign-off run, coverage reached 99.2% of lines and 99.0% of
+branches. The mutation run caught 29 of 30 mutants and 18 of 20 control-logic
+mutants, which leaves the three survivors above, each still to be answered
+with a better test. The mutants were made from the RTL as it stood at that
+run, which is not recorded as a commit.

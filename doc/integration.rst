@@ -11,10 +11,19 @@ specification.
 Outline
 -------
 
-The core is a 2:1 rectangle with its long edges north and south. The current
-estimate is about 222 um by 111 um at 32 tag entries and up to 228 um by
-114 um at 64. The outline is fixed at RTL freeze, and the LEF abstract gives
-the final size.
+The block is a 2:1 rectangle with its long edges north and south. The
+trial placement at 32 tag entries, on RTL from before commit 4a32128, gives
+the figures below. They are not frozen. The block's cell count is well above
+its plan, so the outline may still change, and it is fixed at RTL freeze.
+The LEF abstract gives the final size.
+
+=========== ===========================
+item        trial placement
+=========== ===========================
+die         250.560 um x 125.280 um
+core        248.400 um x 123.120 um
+macro row   y = 66.96 um to 100.56 um
+=========== ===========================
 
 Pins
 ----
@@ -119,7 +128,8 @@ macros.
 Not yet available
 -----------------
 
-None of the views above exists yet. The block has not been through the flow,
-so the outline, the pin positions, the current and every timing figure here
-are estimates. The macros' Liberty is typical-only, so the macro paths in
+None of the views above exists yet. The block has been synthesized and
+placed on a trial outline only. Scan insertion, the clock tree, routing and
+sign-off have not been run, so the outline is not frozen, and the pin
+positions, the current and every timing figure here are estimates. The macros' Liberty is typical-only, so the macro paths in
 the block's Liberty model will remain estimates even after sign-off.

@@ -5,9 +5,10 @@ Jonkoping-ULM (block and top module ``ulm``) is the unified local memory of
 one quarter of a GPU compute unit. It serves 16 lanes from one pool of
 sixteen SRAM banks, and the pool is divided among registers, shared memory
 and an L1 cache each time a workgroup is dispatched instead of at design
-time. The block is flat, in ASAP7, with about 50,000 cells, 16
-``fakeregfile_128x64`` macros and one clock ``clk`` at 1.067 GHz (937 ps).
-It is placed 64 times in the GPU, which is why its area matters so much.
+time. The block is flat, in ASAP7, with 16 ``fakeregfile_128x64`` macros
+and one clock ``clk`` at 1.067 GHz (937 ps). It was planned at about 50,000
+cells, and the trial placement is well above that (see `Cells`_). It is
+placed 64 times in the GPU, which is why its area matters so much.
 
 What each port does, cycle by cycle, is fixed in the interface
 specification. This page explains the design behind it, for someone who is
@@ -88,9 +89,9 @@ above the packed segments. Segments end at row 126 at the highest, so n is
 at least 1 and row 127 (entry 0) always belongs to the cache. A global load
 can therefore always be served.
 
-Here is the pool after reset with ``TAG_ENTRIES`` = 64, once slot 0 has been
+Here is the pool after reset with ``TAG_ENTRIES`` = 32, once slot 0 has been
 given 10 register rows and 4 shared rows and slot 1 has been given 20
-register rows and no shared rows.
+register rows and no shared rows. Top is 34, so n = min(32, 32, 94) = 32.
 
 =========== ==========================================
 pool rows   contents
@@ -98,8 +99,8 @@ pool rows   contents
 0 to 9      slot 0 registers (register rows 0 to 19)
 10 to 13    slot 0 shared memory (bytes 0 to 511)
 14 to 33    slot 1 registers (register rows 0 to 39)
-34 to 63    free
-64 to 127   cache, entries 63 down to 0
+34 to 95    free
+96 to 127   cache, entries 31 down to 0
 =========== ==========================================
 
 Units
@@ -112,8 +113,9 @@ segment allocator         ``ulm_alloc``             takes dispatcher packets, ke
                                                     clears new segments, shrinks the cache when a
                                                     segment needs its rows and compacts the pool after a
                                                     release
-address remapping         ``ulm_remap``             turns a slot and register row, or 16 lane addresses,
-                                                    into row, bank and half, with limit checks
+address remapping         ``ulm_remap``             limit checks in P1, and in P2 the pool row of each
+                                                    register port and LSU bank from the current base and
+                                                    moved count
 bank arbiter              ``ulm_arbiter``           grants each bank's read port and write port for one
                                                     cycle
 request crossbar          ``ulm_req_xbar``          steers address, write data and half mask of each
@@ -129,8 +131,9 @@ fill path                 ``ulm_fill``              two-line fill buffer, beat w
 banks                     ``ulm_bank``              wrapper of one ``fakeregfile_128x64``, 16 instances
 collector port            ``ulm_oc_port``           input registers, the register pipe's ``ready``,
                                                     response assembly for the collectors
-LSU sequencer             ``ulm_lsu_seq``           one LSU request at a time, lane conflict replay, one
-                                                    cache line per cycle, responses in order
+LSU sequencer             ``ulm_lsu_seq``           one LSU request at a time, lane compares on capture,
+                                                    lane conflict replay, one cache line per cycle,
+                                                    responses in order
 L2 port                   ``ulm_l2_port``           miss and store requests under credits, link state
 clock gate                ``ulm_clock_gate``        wrapper of the kit's integrated clock gate
 ========================= ========================= =====================================================
@@ -143,13 +146,15 @@ All accesses to the pool pass the same five stages, one cycle each.
 ===== ===== =================================================================
 stage name  work
 ===== ===== =================================================================
-P0    IN    request captured in the port's input register
-P1    MAP   slot table lookup, base plus offset, limit check, moved-pointer
-            check. The LSU sequencer also compares its lanes pairwise (same
-            bank, same row) and looks up the cache tags
-P2    ARB   bank arbitration. The request crossbar loads each granted bank's
-            request register (read and write address, write data, half mask,
-            enables)
+P0    IN    request captured in the port's input register. The LSU port
+            also compares its lanes pairwise (same bank, same row) as the
+            request is captured
+P1    MAP   limit check against the slot table. The LSU sequencer picks the
+            lanes of its next access and looks up the cache tags
+P2    ARB   pool row of each access (base plus offset, with the current moved
+            count) and bank arbitration. The request crossbar loads each
+            granted bank's request register (read and write address, write
+            data, half mask, enables)
 P3    MEM   the request registers drive the macro pins, and the macros
             capture them at the end of the cycle
 P4    RET   read data leaves the macros, passes the return crossbar and is
@@ -163,24 +168,24 @@ cycle stage  what happens
 ===== ====== =====================================================================
 0     P0     ``oc_rd0_valid`` and ``oc_rd0_ready`` are high, and the request is
              captured at the end of the cycle
-1     P1     the slot table gives the register base, the row is base plus
-             ``r[7:1]``, and the limit is checked
-2     P2     the read wins the eight banks of its half, and their request
-             registers are loaded
+1     P1     ``r[7:1]`` is checked against the slot's register rows
+2     P2     the row is the register base plus ``r[7:1]``, the read wins the
+             eight banks of its half, and their request registers are loaded
 3     P3     the macros capture the read address at the end of the cycle
 4     P4     the data leaves the macros about 218 ps after the edge, passes the
              half select of each lane pair and is captured in the output register
 5            ``oc_rdata0_valid`` is high with the data
 ===== ====== =====================================================================
 
-An access that waits in P2 must not keep a stale mapping. The LSU
-sequencer keeps its request in P1 and reloads the P2 register from the P1
-logic in each cycle, so each of its attempts uses the current slot table,
-moved pointer and tags. In the register pipe, the only mapping that can
-change under a waiting entry is the moved pointer of a segment being
-compacted, and the redirect rewrites the entry's row when that happens (see
-`Compaction copy`_). A release waits until the slot's accesses have been
-granted (see `Release`_).
+An access that waits in P2 must not keep a stale mapping. The P2 registers
+therefore hold the segment and the row offset, not the pool row, and the
+row is formed again in every cycle in which the access asks for its banks.
+Each attempt uses the current base and moved count of a segment that is
+being compacted, so no redirect is needed (see `Compaction copy`_). The
+limit check can stay in P1 because a segment's size never changes while
+its slot is allocated. Compaction moves segments but does not resize them.
+A release waits until the slot's accesses have been granted (see
+`Release`_).
 
 Why seven cycles hold
 ^^^^^^^^^^^^^^^^^^^^^
@@ -198,8 +203,9 @@ store or clear write
 compaction copy, forced or not (its read and   one cycle for the read, and one more for
 its reserved write two cycles later)           requests behind a write that meets the
                                                reserved ports
-same-half read pair or same-row read and       none, because ``ready`` falls in the
-write, accepted in an earlier cycle            next cycle (see `Register pipe`_)
+same-half read pair or same-row read and       none, because ``ready`` counts the
+write, accepted in an earlier cycle            cycles that older entries still need
+                                               (see `Register pipe`_)
 the read's own same-half pair (read port 1)    one cycle, outside the guarantee
 ============================================== =======================================
 
@@ -225,6 +231,15 @@ write       a copy's reserved write (all 16 banks, in the cycle it reserved),
             stores, clear writes of the allocator (all 16 banks)
 =========== ===================================================================
 
+A lower requester yields to the banks that the register pipe asks for in
+that cycle, not to the banks it is granted, so that the lower grants do not
+wait for the register grants to settle. A register access that is held back
+by its own entry (port 1 of a same-half pair, or a write behind a read of
+its register) does not ask. The LSU is granted all the banks of its access
+or none, and its stores also yield to a fill beat that asks for a bank. An
+LSU access that needs no bank (an error or the closing access of a request)
+is granted at once.
+
 Same-row rule
 ^^^^^^^^^^^^^
 
@@ -234,42 +249,53 @@ of the same bank and row would be granted in one cycle, the younger of the
 two waits one cycle. Age is the order of acceptance at the ports, and the
 reads accepted in one cycle are older than the write of that cycle. Inside
 the block this can happen only in two places. A register read and register
-write of the same row accepted together make the write wait. A compaction
-copy's read of row X is not granted in a cycle in which any write to row X is
-granted. Fill beats and clear writes go to rows that no read can reach at
-that time. The simulation model of the macro stops with an error on a read
-and a write of one row on one edge.
+write of the same register accepted together make the write wait. A
+compaction copy's read of row X is never granted beside a write to row X
+(see `Compaction copy`_). Fill beats and clear writes go to rows that no
+read can reach at that time. The simulation model of the macro stops with
+an error on a read and a write of one row on one edge.
 
 Register pipe
 ^^^^^^^^^^^^^
 
 The two read ports and the write port of the collectors share one register
 pipe. The reads and the write accepted in one cycle form one entry, and
-entries pass P1 and P2 in acceptance order. Each access of an entry is
-granted on its own, the write is not granted before both reads of its
-entry, and an entry leaves P2 once all of its accesses have been granted.
-Nothing behind an entry moves while it waits, so register accesses are
-performed in acceptance order.
+entries pass P1 and P2 in acceptance order. The pipe holds two entries, one
+in the input register (P0, which the P1 logic reads) and one in P2. Each
+access of an entry is granted on its own, the write is not granted before
+both reads of its entry, and an entry leaves P2 once all of its accesses
+have been granted. Nothing behind an entry moves while it waits, so
+register accesses are performed in acceptance order.
 
 When both reads of an entry fall in the same half, the read on port 1 waits
-one cycle. When a read and the write of one entry name the same register row
-of the same slot, the write waits one cycle.
+one cycle. When a read and the write of one entry name the same register of
+the same slot, the write waits one cycle. An entry therefore needs one, two
+or three cycles in P2 of its own, three when it has a same-half pair and
+its write names the register of port 1.
 
-``ready`` of the three collector ports is one register, and it is low in two
-cases:
+``ready`` of the three collector ports is one register. It is set for the
+next cycle only if a request accepted in that cycle would pass P2 without
+waiting for the entries ahead of it. The port counts the cycles that those
+entries still need for their own conflicts, and it knows whether a forced
+grant or a copy's reserved write falls in the next cycle, because both are
+planned a cycle ahead.
 
-- In a cycle in which the P2 entry will stay in P2 while the input register
-  holds a request. The port then needs no skid entry. Such a stall is
-  known one cycle ahead, because forced grants are decided a cycle early and
-  the copy's reservation and the entry in P2 are held in registers.
-- In the cycle after accepting an entry that will stall (two reads in one
-  half, or a read and a write of one register row). The stall then finds an
-  empty input register and delays no request accepted after it.
+=============================================== ==========================================
+input register in the next cycle                ``ready`` is high in the next cycle if
+=============================================== ==========================================
+holds an entry (one is accepted now, or the one the P2 entry then needs one cycle at most,
+there cannot move on)                           the entry in the input register needs one
+                                                cycle, and no forced grant or copy write
+                                                falls in that cycle
+empty                                           the P2 entry then needs two cycles at most
+=============================================== ==========================================
 
-Without the second case a conflict-free read accepted one cycle after a
-same-half pair loses a cycle to that pair, and a copy in the same window then
-pushes it to cycle 8. The sustained mix has no such entries, so ``ready``
-stays high and the mix runs at full rate.
+The port then needs no skid entry, and a stall caused by an entry's own
+conflict finds nothing behind it. Without the count, a conflict-free read
+accepted behind two stalling entries loses two cycles to their work, and a
+forced copy read then pushes it to cycle 8 (finding F1 on the model page).
+The sustained mix has no such entries, so ``ready`` stays high and the mix
+runs at full rate.
 
 Forced grants
 ^^^^^^^^^^^^^
@@ -277,13 +303,15 @@ Forced grants
 Three requesters sit below the register pipe: the LSU, the fill path and the
 allocator. The allocator's copies and clear writes share one place, because
 an allocation waits for compaction and the two never run together. A
-requester that has lost four cycles in a row asks for a forced grant. One
-rotating pointer serves the requesters that ask, and at most one forced grant
-is given in any eight cycles. The arbiter decides each forced grant at least
-one cycle ahead, from registered loss counts, so the collector port learns
-of the stall in time to lower ``ready``.
+requester that has lost four cycles in a row asks for a forced grant, and
+gets it three cycles after its fourth lost cycle at the earliest. The losses
+are counted a cycle late to keep them off the grant paths, and the grant is
+planned one cycle before it takes effect, because the collector port's
+``ready`` is a register and must learn of the stall a cycle ahead. One
+rotating pointer serves the requesters that ask, and at most one forced
+grant is given in any eight cycles.
 
-A copy's read takes the same allowance whether it was forced or won on
+Every copy read takes the same allowance, whether it was forced or won on
 priority, and it counts together with its reserved write two cycles later.
 Without this, copies that win on priority in cycles with no register read
 would each stall the register pipe with their reserved write, which no limit
@@ -296,21 +324,29 @@ eight cycles).
 LSU front end
 ^^^^^^^^^^^^^
 
-The LSU port takes one request at a time into the sequencer, while its input
-register can already take the next one. A conflict-free shared access is
-issued in the first cycle whose bank ports it wins. The sustained mix is two
+The LSU port takes one request at a time. Its input register is the head of
+the sequencer, and its ``ready`` is a register that is low in the cycle
+after each acceptance and stays low until the head has loaded its last
+access into P2. The port therefore takes at most one request every two
+cycles. A conflict-free shared access is loaded into P2 in the cycle after
+acceptance and issued in the first cycle whose bank ports it wins. The
+sustained mix is two
 register reads in opposite halves, one register write and one conflict-free
 16-lane shared access every two cycles. With a shared load it uses every read
 port over the two cycles, and the register write takes eight of the 32 write
 port slots.
 
-For a shared access, the sequencer compares all lanes pairwise in P1. In each
-access it serves, for each bank, the row of the lowest active lane that
-needs that bank, together with the other lanes that need the same row. The other
-lanes are replayed in the next cycle. A global load looks up one cache line
-per cycle, and the lanes of a line that hits are read in one access and
-retired together. A request with any active lane out of range makes no
-access.
+For a shared access, the port compares all lanes pairwise as the request
+is captured. In each access the sequencer serves, for each bank, the row of
+the lowest remaining lane that needs that bank, together with the other
+lanes that need the same row. The other lanes are replayed in the next
+access. A global request looks up one cache line per cycle, from the cycle
+after acceptance. The lanes of a line that hits are read or written in one
+access and retired together, so a global load whose lines all hit costs one
+cycle for each line it touches. A request with any active lane out of range
+makes no bank access. Every request ends with an access that carries its
+response through P3 and P4, and an access that needs no bank is granted at
+once, so responses leave in order.
 
 Compaction copy
 ---------------
@@ -333,52 +369,54 @@ c+1     the macros read row X at the end of the cycle
 c+2     the data leaves the macros and is loaded into the write request registers
         of all 16 banks, on the write ports reserved in cycle c. The moved count
         of the segment goes up by one at the end of the cycle
-c+3     the macros write row Y at the end of the cycle, and the redirect is
-        active for this one cycle
+c+3     the macros write row Y at the end of the cycle
 ======= ==========================================================================
 
 The rules around it are the following.
 
-- The copy's read is granted only in a cycle in which no write to row X is
-  granted.
-- If any write to row X (a register write or an LSU shared store) is granted
-  in c+1, that write missed the copy's read. The copy's write in c+2 is then
-  cancelled, its reservation is released, the moved count stays and the row
-  is copied again later. The write to X goes ahead without a stall.
-- In c+2 the reservation holds all 16 write ports. A register write that
-  needs a write port in that cycle waits one cycle.
+- No write to row X is granted in cycle c. A copy's read wins on priority
+  only when the forced-grant allowance is free and no register read, LSU
+  read or write to the moving segment asks for a bank. When the copy's read
+  is forced, register writes and LSU stores to the moving segment wait in
+  that cycle, which is already the register pipe's forced cycle. The rule
+  needs only row X. Holding the whole segment keeps the moved count off the
+  grant paths.
+- A write to row X (a register write or an LSU shared store) granted in c+1
+  missed the copy's read. It is still in its bank's write request register
+  in c+2, and the bits under its half mask are merged into the copy's write
+  data there, so row Y gets the write too. A copy is never cancelled.
+- In c+2 the reservation holds all 16 write ports. Register writes, fill
+  beats, LSU stores and clear writes wait one cycle.
 - Each moving segment has an old base, a new base and a moved count k.
-  Offsets below k use the new base and the others use the old base.
-- The P1 logic in c+2 still used the old count. In c+3 the arbiter therefore
-  redirects any access whose row is the just-moved X to Y, using a
-  one-entry redirect register. The new row replaces the one held in P2, so
-  an access that keeps waiting after c+3 stays on row Y.
+  Offsets below k use the new base and the others use the old base. Because
+  rows are formed in P2, every access that asks for its banks from c+3 on
+  uses the new count and finds row Y.
 
 Here is a worked example. A register segment moves down two rows, from base
 9 to base 7, and the copy of offset 1 (row 10 to row 8) has its read granted
-in cycle c. The register pipe holds a read-only entry accepted in cycle c and
-a write W to a register of offset 1 accepted in cycle c+1.
+in cycle c. Three writes to a register of offset 1 are accepted in cycles
+c-1 (V), c (W) and c+1 (Z).
 
-======= ============================== ==== =====================================
-cycle   copy                           k    write W (accepted in c+1)
-======= ============================== ==== =====================================
-c       read of row 10 granted         1
-c+1     row 10 read                    1    accepted
-c+2     data into the write request    1    P1 with k = 1, so W is mapped to
-        registers, k goes to 2 at the       row 10
-        end of the cycle
-c+3     row 8 written                  2    P2 with row 10, redirected to row 8
-                                            and granted
-c+4                                    2    row 8 written after the copy
-======= ============================== ==== =====================================
+======= ============================ ==== ========================================
+cycle   copy                         k    writes to offset 1
+======= ============================ ==== ========================================
+c       read of row 10 granted       1    V in P1, W accepted
+c+1     row 10 read                  1    V in P2, row 10, granted
+c+2     data into the write request  1    V's data merged into the copy's data.
+        registers, k goes to 2 at         W in P2 waits for the reserved ports
+        the end of the cycle
+c+3     row 8 written                2    W in P2, row 8, granted. Z in P2 in
+                                          the next cycle, also row 8
+c+4                                  2    row 8 written by W after the copy
+======= ============================ ==== ========================================
 
-Without the redirect, W would update row 10 after its data had been copied,
-and later reads of offset 1 would find the old value in row 8. A write
-accepted in cycle c instead reaches P2 in c+2, waits there for the reserved
-ports, and is redirected to row 8 in c+3. A write to row 10 granted in
-c+1 cancels the copy of that row. A read of row 8 granted in c+3 reads at the
-end of c+4, after the copy's write at the end of c+3. The pipeline model on
-the model page checks the reservation, the cancel rule and the redirect
+V reached row 10 after the copy had read it, so only the merge brings it to
+row 8. W and Z are mapped in P2 after k has moved and go to row 8 directly.
+A read of row 8 granted in c+3 reads at the end of c+4, after the copy's
+write at the end of c+3. The RTL of commit 4a32128 does not merge yet. It
+cancels the copy when a write to row X is granted in c+1 and copies the row
+again later, and the design review lists this as open. The pipeline model
+on the model page checks the reservation, the merge and the mapping
 together.
 
 Cache
@@ -386,8 +424,9 @@ Cache
 
 The cache holds up to n lines (see `How the pool is shared`_), tagged by
 ``addr[31:7]``, fully associative, with one lookup per cycle. It is
-write-through and allocates on global loads only. ``TAG_ENTRIES`` is 64 in
-the first synthesis and is then set between 32 and 64 (see `Cells`_).
+write-through and allocates on global loads only. ``TAG_ENTRIES`` is 32, the
+low end of the accepted range of 32 to 64, because that comes nearest the
+planned cell count (see `Cells`_).
 
 Tag entries
 ^^^^^^^^^^^
@@ -421,7 +460,9 @@ The fill buffer holds two lines. Beats are buffered and each is written into
 the line's row as a write requester (eight banks, one half each). Once all
 four beats of a line are written, the entry becomes valid (or invalid, if
 drop-on-fill is set), the fill buffer entry is freed and ``l2_fill_credit``
-pulses.
+pulses. The entry changes state at the end of the cycle after the last
+beat's write grant, and the credit pulse comes in the cycle after that, two
+cycles after the grant.
 
 Stores
 ^^^^^^
@@ -436,7 +477,13 @@ Invalidate, shrink and growth
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 An invalidate clears all valid entries and sets drop-on-fill on each pending
-entry. It completes once no entry is valid.
+entry, in one cycle. It completes in the next cycle, whatever fills land
+later. A fill that finishes on the edge of the clear leaves its entry
+invalid too, and so does a miss that picks an entry on that edge, through
+drop-on-fill. A lookup that matches a pending entry with drop-on-fill waits
+for its fill, then misses. Waiting instead until no entry is valid can last
+for ever once a load has refilled a line after the clear (finding F5 on the
+model page).
 
 The cache shrinks when an allocation needs rows or a configure packet lowers
 the limit. The entries that are no longer active are dropped. A valid entry
@@ -462,9 +509,9 @@ shared base         7      first pool row of the shared segment
 shared rows         7      length of the shared segment
 =================== ====== ===================================================
 
-For the segment that is moving, the allocator also holds its old base, new
-base and moved count, and the redirect register holds the last moved row
-pair.
+For the segment that is moving, the allocator also holds its new base and
+moved count. The table keeps the old base until the last row has been
+copied.
 
 Allocation
 ^^^^^^^^^^
@@ -478,25 +525,39 @@ rows for the cache, the cache gives up its lowest rows as described under
 taken only after that fill has landed, because the fill would otherwise
 overwrite the new segment.
 
+The check for pending fills must not race a miss. Once an allocation that
+fits is taken up, no miss may choose an entry whose rows it takes, and the
+pending fills are checked from the next cycle on. Otherwise a miss can pick
+such an entry, with the old active count, on the edge of the check (finding
+F4 on the model page). The allocator does this by holding the cache. The
+LSU sequencer makes no lookup and sends no miss while the hold is on, and
+the pending check counts only from the cycle after the hold starts, so a
+miss sent on the edge where the hold starts is seen. The segments are
+then committed (slot table written, top raised) once no taken entry has a
+pending fill and no global access waits in P2. The active count drops a
+cycle after the commit, and the hold lasts three cycles beyond it.
+
 The new segments must read zero until written. The allocator therefore
-clears all their rows, one row per cycle, with a write of zeros to all 16
-banks under a full mask. The clear writes are the lowest write requester and
-are forced in the allocator's turn. The first write to a row taken from the cache is
-granted no earlier than one cycle after the first cycle in which its entry no
-longer hits. A global load that hit the line just before then has read the
-row by that time. The completion (``done``) is sent after the last clear
-write has been granted.
+clears all their rows before it completes, one row per cycle from the cycle
+after the commit, with a write of zeros to all 16 banks under a full mask.
+The clear writes are the lowest write requester and are forced in the
+allocator's turn. Because the cache is held, no lookup can hit a taken row
+while it is cleared, and a global load that hit the line before the hold has
+been granted by then. The slot is marked allocated and the completion
+(``done``) is sent after the last clear write has been granted and the hold
+has ended.
 
 Release
 ^^^^^^^
 
-A release waits until no access of the slot that was accepted up to and
-including the release's acceptance cycle is still waiting for its P2 grant.
-This covers the register pipe and the LSU sequencer. The slot is then marked
-free, the completion is sent and compaction starts. Without the wait, an
-access accepted before the release but not yet granted would be mapped again
-after the slot was freed and return an error. Accesses accepted after the
-release are out of range.
+The slot is marked free at the end of the cycle in which the release is
+accepted, so accesses accepted after it are out of range. An access accepted
+in the same cycle as the release, or earlier, is served normally. The
+release completes once no access accepted up to that cycle is still
+waiting for its P2 grant, in the register pipe or in the LSU sequencer, and
+compaction starts then. Until that point the slot's segments keep their rows. Without the
+wait, compaction could move another segment into those rows while an access
+accepted before the release still maps to them.
 
 Configure
 ^^^^^^^^^
@@ -580,24 +641,41 @@ Outline
 ^^^^^^^
 
 The outline is a 2:1 rectangle with its long edges north and south, at a
-starting utilization of 48%. Utilization here is the scan netlist's cell
-area plus the macros' area, over the core area, before the clock tree and
-repairs. From the area estimate under `Area and outline`_ the core is about
-222 um by 111 um at 32 tag entries. The outline is fixed at RTL freeze from
-the measured scan netlist.
+starting utilization of 48%. Utilization here is the synthesized netlist's
+cell area, with each flop counted as the scan flop that will replace it,
+plus the macros' area, over the core area, before the clock tree and
+repairs. The core is inset 1.08 um from the die on every side and its height
+is a whole number of 0.27 um rows.
+
+The trial placement (``make place`` at 32 tag entries, on RTL from before
+commit 4a32128) gives the outline below. It is larger than the 222 um by
+111 um of the pre-synthesis estimate under `Area and outline`_ because the
+netlist is much larger than planned (see `Cells`_). The outline is not
+frozen. It is fixed at RTL freeze from the measured scan netlist.
+
+======================= ===========================
+item                    trial placement
+======================= ===========================
+die                     250.560 um x 125.280 um
+core                    248.400 um x 123.120 um
+starting utilization    47.90%
+======================= ===========================
 
 Macro row
 ^^^^^^^^^
 
-The 16 macros stand in one row across the die, as eight facing pairs, with
-the row's south edge at about y = 56 um, just north of the middle. Each macro
-has all its signal pins on one long side. Pair k holds bank k, mirrored so
-that its pins face east, and bank k+8 with its pins facing west, across a
-5 um routing channel. The pairs stand back to back with 1 um between them
-and run west to east in the order k = 0 to 7. The row is 8 x (2 x 8.36 +
-5) + 7 x 1 = 181 um wide and 33.6 um high, which leaves about 20 um on each
-side. The channels and the gaps beside the macros get placement blockages,
-because rows there would get no tap cells.
+The 16 macros stand in one row across the die, as eight facing pairs, north
+of the middle. Each macro has all its signal pins on one long side. Pair k
+holds bank k, mirrored so that its pins face east, and bank k+8 with its
+pins facing west, across a 5 um routing channel. The pairs stand back to
+back with 1 um between them and run west to east in the order k = 0 to 7.
+The row is 8 x (2 x 8.36 + 5) + 7 x 1 = 181 um wide (181.27 um once the
+offsets are rounded up to whole sites) and 33.6 um high. Its top is aimed at
+81% of the core height, and its south edge is rounded down to a multiple of
+2.16 um from the die origin, which puts every macro pin on an M4 track. In
+the trial outline the row spans y = 66.96 um to 100.56 um and leaves about
+33.6 um on each side. The channels and the gaps beside the macros get
+placement blockages, because rows there would get no tap cells.
 
 ::
 
@@ -610,9 +688,9 @@ because rows there would get no tap cells.
    +--------------------------------------------------------------+
    south edge: LSU pins, clk at the middle
 
-The band north of the row (about 22 um) holds the collector port registers
+The band north of the row (about 23.6 um in the trial outline) holds the collector port registers
 and the half-select muxes, so a register read's return path stays inside its
-pair's column. The wider band south of the row (about 56 um) holds the LSU
+pair's column. The wider band south of the row (about 65.9 um) holds the LSU
 sequencer, remapping, the arbiter, both crossbars' LSU side and the request
 registers of each bank, placed under their pair. The allocator sits at the
 west end of the south band next to the dispatcher pins, and the tags and fill
@@ -669,8 +747,10 @@ Sizes and margins
 The macro's Liberty exists only at the typical corner (0.7 V, 25 C). Every
 figure below that uses its 218 ps clock-to-output, its 50 ps setup and hold,
 or its power is an estimate, and so are all figures that come before the
-first synthesis. Nothing on this page has been measured yet. The measured figures
-are kept in runs/.
+first synthesis. The measured figures come from the trial placement
+(``make place`` at 32 tag entries, on RTL from before commit 4a32128) and
+are named as such. Scan insertion, the clock tree, routing, the sign-off run
+and the IR drop analysis have not been run yet.
 
 In the tables, a logic level at SS is taken as about 35 ps, a flop's clock
 to output as 80 ps, its setup as 30 ps, and a repeated wire on M5 to M7 as
@@ -684,9 +764,9 @@ Register read by stage
 cycle path                                              used (ps)  limit (ps)
 ===== ================================================= ========== ===========
 0     north pin to input register                       about 60   534
-1     slot table (8 to 1), 7-bit add, moved-pointer     about 500  909
-      check, limit check in parallel
-2     arbitration and request crossbar (below)          about 700  909
+1     slot table (16 to 1) and 7-bit limit compare      about 300  909
+2     arbitration and request crossbar (below), with    about 700  909
+      the row add beside the arbitration
 3     request register to macro pins, with three hold   about 240  909
       buffers and the macro's 50 ps setup
 4     macro, half select, wire to the north band        about 370  909
@@ -712,7 +792,15 @@ OCV, 5% of the above                           30
 total                                          680
 ============================================== ==========
 
-This is about 700 ps of the 909 ps, with about 200 ps of margin.
+This is about 700 ps of the 909 ps, with about 200 ps of margin. The row
+(slot table select, old or new base by the moved count, 7-bit add) is
+formed beside the arbitration and reaches the crossbar's row select at about
+the same time as the grants, so it adds little to the path.
+
+The trial placement reports a worst setup slack of -6.6 ps (total -6.9 ps)
+at SS after placement repair, with 13.2% of the cells SLVT. This is before
+the clock tree and routing, and the macro paths in it rest on the
+typical-only Liberty.
 
 P4 path
 ^^^^^^^
@@ -753,8 +841,10 @@ delay to add                                                43
 A ``BUFx2`` at FF adds about 16 ps, so each bit needs about three buffers,
 about 4,000 cells and 290 um2. The scan paths need about 2,200 more, one scan
 link in four. At 0.073 um2 a buffer, the 6,200 hold buffers take about
-450 um2, about 5% of the final cell area (8,400 um2 at 32 tag entries),
-against the specification's 10%.
+450 um2, under 5% of the cell area against the specification's 10%. The
+trial clock tree and hold repair on the placed trial database predict
+5,198 hold buffers, without scan chains. The hold report of the real clock
+tree does not exist yet.
 
 Cells
 ^^^^^
@@ -773,12 +863,13 @@ read rows and tags from P2 to P4                                    90
 LSU input register                                                  1,052
 LSU lane rows, banks and halves in P2 (16 x 12), lane done mask     208
 fill buffer, two lines of 1,024 bits, with entry and beat state     2,070
-slot table, moving segment, redirect register                       290
+slot table and moving segment                                       280
 dispatcher, L2 port, arbiter and other control                      260
-total                                                               7,946
+total                                                               7,936
 =================================================================== ======
 
-The cells as placed, with 64 tag entries, add up as follows.
+Before synthesis, the cells as placed with 64 tag entries were estimated
+as follows.
 
 =================================================================== ======
 group                                                               cells
@@ -801,16 +892,33 @@ as placed                                                           53,000
 
 The crossbar figures are the fewest cells a bit with the kit's usable
 cells. The repair figure is the remainder and the least certain line. Each
-tag entry is about 88 cells, so 32 entries give about 50,200 cells as placed.
-``TAG_ENTRIES`` is set after the first synthesis and placement, between 32
-and 64, to the value that comes nearest 50,000 cells as placed. By this
-estimate that value is 32.
+tag entry is about 88 cells, so 32 entries give about 50,200 cells as placed
+by this estimate.
+
+The trial placement at 32 tag entries measured the following.
+
+=================================================================== ======
+stage                                                               cells
+=================================================================== ======
+after synthesis (no scan insertion)                                 72,499
+after placement and repair, without taps and macros                 79,186
+clock tree buffers, from a trial tree                               1,425
+hold buffers, from a trial hold repair                              5,198
+total                                                               85,809
+=================================================================== ======
+
+There are 2,784 tap cells and the 16 macros on top of these. The block
+therefore misses the planned 50,000 cells by about 36,000, even at the low
+end of the accepted range of ``TAG_ENTRIES``, which is why ``TAG_ENTRIES``
+is 32. The estimate above has not yet been compared group by group with the
+synthesized netlist, so it is not known which lines were too low.
 
 Area and outline
 ^^^^^^^^^^^^^^^^
 
-A scan flop (``SDFHx1``) is 0.3645 um2, and the other logic cells average
-about 0.15 um2.
+Before synthesis the area was estimated as follows. A scan flop
+(``SDFHx1``) is 0.3645 um2, and the other logic cells average about
+0.15 um2.
 
 =========================================== =============== ===============
 item                                        64 entries      32 entries
@@ -823,8 +931,11 @@ core at 48%, um2                            25,900          24,610
 core, 2:1                                   228 x 114 um    222 x 111 um
 =========================================== =============== ===============
 
-The figures in parentheses are areas in um2. After the tree, repairs and hold
-buffers the cell area grows to about 8,400 um2 at 32 entries.
+The figures in parentheses are areas in um2. The trial placement's outline
+(see `Outline`_) instead follows from the synthesized netlist. Its core of
+248.400 um x 123.120 um is 30,583 um2, so the 47.90% starting utilization
+stands for about 14,650 um2, of which about 10,150 um2 is cells (flops
+counted as scan flops) and 4,494 um2 is macros.
 
 Pins
 ^^^^
@@ -839,9 +950,10 @@ west  dispatcher (83), ``rst_n``, ``scan_en``, 32 scan inputs and outputs   149
 east  L2 requests and credits (66), fills (265), fill credit, link state    333
 ===== ===================================================================== =======
 
-With pins on every second track of both layers, a 222 um edge takes about
-4,000 pins (M5 at 48 nm and M7 at 64 nm pitch) and a 111 um edge about 2,000
-(M4 at 48 nm and M6 at 64 nm). The north edge is therefore about 40% full.
+With pins on every second track of both layers, the trial outline's
+248 um edge takes about 4,500 pins (M5 at 48 nm and M7 at 64 nm pitch) and
+its 123 um edge about 2,200 (M4 at 48 nm and M6 at 64 nm). The north edge is
+therefore about 36% full.
 Above each macro pair, the 194 pins of its two lanes (read data of both
 ports, write data and two mask bits) use about half of the 23 um they have.
 
@@ -858,9 +970,10 @@ figure is replaced by the one from the workload run's activity once it exists.
 Insertion delay
 ^^^^^^^^^^^^^^^
 
-The farthest sinks, at the north corners, are about 110 um across and 110 um
-up from the ``clk`` pin. About seven buffer levels at 40 ps each at SS, plus
-the root wire, give the 320 ps target for insertion delay, 30 ps below the
+The farthest sinks, at the north corners, are about 124 um across and 123 um
+up from the ``clk`` pin in the trial outline. About seven buffer levels at
+40 ps each at SS, plus the root wire, give the 320 ps target for insertion
+delay, 30 ps below the
 specification's 350 ps. The 70 ps spread target leaves 10 ps to the
 specification's 80 ps for the macro clock pins' join and for routing.
 
@@ -869,5 +982,5 @@ Reset distribution
 
 ``rst_n`` arrives 470 ps into the cycle on the west edge and must reach all
 reset flops and gate enables across the die in 937 - 470 - 28 = 439 ps. A
-buffer tree of about six levels (210 ps) and 220 um of wire (110 ps) fits in
+buffer tree of about six levels (210 ps) and 250 um of wire (125 ps) fits in
 that.
