@@ -44,7 +44,7 @@ flow_stage = @mkdir -p $(FLOW_KEYS); \
     $(FLOW_ORFS) $(4) && echo $$key > $(FLOW_KEYS)/$(1).key; \
   fi
 
-.PHONY: synth floorplan gpl place flow-ci flow-checks floorplan-check flow-report
+.PHONY: synth floorplan gpl place flow-ci flow-checks floorplan-check floorplan-check-fails flow-report
 
 synth:
 	$(call flow_stage,synth,none,$(FLOW_SYNTH_INPUTS),clean_synth do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
@@ -71,8 +71,19 @@ flow-checks: gpl $(FLOW_OBJECTS)/vars.tcl
 	    $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/ci.tcl || exit 1; \
 	done
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory floorplan-check-fails FLOORPLAN_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 FLOORPLAN_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+# The check must fail on a bank that faces the wrong way.
+floorplan-check-fails: $(FLOW_OBJECTS)/vars.tcl
+	env ULM_CHECK_ODB=$(FLOORPLAN_CHECK_ODB) ULM_BAD_ODB=$(FLOW_WORK)/bad_floorplan.odb \
+	  $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/break_floorplan.tcl
+	@if $(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_ODB=$(FLOW_WORK)/bad_floorplan.odb \
+	    > $(FLOW_WORK)/bad_floorplan.log 2>&1; then \
+	  echo "the floorplan check passed a bank that faces the wrong way"; exit 1; \
+	fi
+	@grep "^FAIL bank row" $(FLOW_WORK)/bad_floorplan.log || { echo "the floorplan check failed for another reason"; exit 1; }
 
 floorplan-check: $(FLOW_OBJECTS)/vars.tcl
 	env ULM_CHECK_ODB=$(FLOORPLAN_CHECK_ODB) ULM_SCAN_STAGE=$(FLOW_SCAN_STAGE) \
