@@ -340,10 +340,13 @@ For a shared access, the port compares all lanes pairwise as the request
 is captured. In each access the sequencer serves, for each bank, the row of
 the lowest remaining lane that needs that bank, together with the other
 lanes that need the same row. The other lanes are replayed in the next
-access. A global request looks up one cache line per cycle, from the cycle
-after acceptance. The lanes of a line that hits are read or written in one
-access and retired together, so a global load whose lines all hit costs one
-cycle for each line it touches. A request with any active lane out of range
+access. A global request makes its first tag lookup two cycles after acceptance
+and then looks up one cache line per cycle. The lanes of a line that hits
+are read or written in one access and retired together, so a global load
+whose lines all hit costs one cycle for each line it touches after the
+first. A load of one line therefore occupies the sequencer for three
+cycles. Overlapping one request's last line with the next request's first
+would need a second input register of 1,052 bits, which we did not spend. A request with any active lane out of range
 makes no bank access. Every request ends with an access that carries its
 response through P3 and P4, and an access that needs no bank is granted at
 once, so responses leave in order.
