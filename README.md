@@ -67,11 +67,13 @@ Open, in the order we expect to take them:
   compaction (doc/models.rst, doc/design_review.rst).
 - The reset input: its 470 ps budget leaves one placed path 41 ps short,
   and a register at the west edge is the likely fix.
+- The counterexamples of the Murphi models (F1 to F5) as directed bench
+  tests; the model page describes each one cycle by cycle.
 - RTL freeze: the outline is not fixed yet.
 
-The locked limits set `cells = 100000`, twice the planned size, which
-lets the size check pass at up to 150,000 synthesized cells. The
-requirements plan about 50,000 cells, so the project holds itself to that by
+The specification's limits file sets `cells = 100000`, twice the planned
+size, which lets the size check pass at up to 150,000 synthesized cells.
+The requirements plan about 50,000 cells, so the project holds itself to that by
 its own count (runs/trial_placement.rst), and the difference stays listed
 here until the limit is corrected.
 
@@ -79,7 +81,7 @@ here until the limit is corrected.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the README's test command: `signoff run signoff/ulm.toml --only lock,design,bench` |
+| `make test` | the test command: `signoff run signoff/ulm.toml --only lock,design,bench,coverage,mutants`, then the count of bench runs passed and failed |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks of the bench |
 | `make flow-ci` | synthesis, floorplan, power grid and global placement, the flow's own checks and `signoff run --early` |
 | `make place`, `make flow-report` | detailed placement and its report with the layout picture |
