@@ -27,6 +27,27 @@ model:
 	model/murphi/run.sh $(BUILD)/model
 
 include flow/flow.mk
+include flow/sim.mk
+
+# Every result rebuilt to GDS, then the whole sign-off run in both modes and
+# the project's own scripts. It takes hours, so it runs outside CI. What fails
+# stands in signoff/pending.
+OWN_CHECKS := floorplan-check clock-report hold-report scan-sim scan-sim-fails xreset-sim xreset-sim-fails
+
+signoff: final
+	@mkdir -p $(BUILD)/signoff/own
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|OPEN|N/A)|^figures|^SIGNOFF" $(BUILD)/signoff/full.log; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check FLOORPLAN_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb \
+	      > $(BUILD)/signoff/own/$$check.log 2>&1; then \
+	    echo "own check $$check: pass"; \
+	  else \
+	    echo "own check $$check: FAIL, see $(BUILD)/signoff/own/$$check.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

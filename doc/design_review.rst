@@ -90,7 +90,11 @@ expected. Rows F1 to F5 are the findings of the models themselves.
        valid bits keep their value and the first global load after reset hits
        stale data.
      - serious
-     - Every clock gate is open while ``rst_n`` is low.
+     - The valid bits and every other flop with a reset run on the free
+       clock, and no flop behind a clock gate has a reset. Each gate is also
+       held open from the second cycle of reset by a registered copy of
+       ``rst_n``, because ``rst_n`` itself arrives too late in the cycle to
+       reach the gates' enables, which are sampled ahead of the flops' edge.
      - ``test=review_link``, ``test=reset``
      - both pass on 4a32128
    * - R8

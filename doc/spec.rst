@@ -984,6 +984,13 @@ Reset distribution
 ^^^^^^^^^^^^^^^^^^
 
 ``rst_n`` arrives 470 ps into the cycle on the west edge and must reach all
-reset flops and gate enables across the die in 937 - 470 - 28 = 439 ps. A
-buffer tree of about six levels (210 ps) and 250 um of wire (125 ps) fits in
-that.
+reset flops across the die in 937 - 470 - 28 = 439 ps. A buffer tree of
+about six levels (210 ps) and 250 um of wire (125 ps) fits in that.
+
+The clock gates' enables do not get ``rst_n`` itself. A gate samples its
+enable ahead of the flops' edge, by the gate's own delay and the buffer
+below it (about 65 ps after the tree), and its setup time is about 70 ps at
+SS, so ``rst_n`` would have about 230 ps to cross the die. Each gate
+registers ``rst_n`` instead and is held open from the second cycle of reset
+and in the cycle in which reset ends. No flop behind a gate has a reset, so
+this opening only lets data registers load values that nothing reads yet.

@@ -30,3 +30,4 @@ export ADDER_MAP_FILE =
 export SYNTH_CANONICALIZE_TCL = $(ULM_ROOT)/flow/synth_banks.tcl
 
 include $(ULM_ROOT)/flow/layout.mk
+include $(ULM_ROOT)/flow/route.mk

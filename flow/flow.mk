@@ -7,10 +7,6 @@ FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/ulm/base
 FLOW_KEYS := $(FLOW_WORK)/keys
 FLOW_THREADS ?= 8
 
-# Until the scan chains are stitched, the floorplan check is told that this is
-# the trial stage and reports the chains as missing without failing.
-FLOW_SCAN_STAGE ?= trial
-
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
 # whole list goes on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -26,8 +22,10 @@ FLOW_RTL = $(shell $(or $(PYTHON_EXE),python3) -c 'import json, sys; print(" ".j
 FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) constraints/ulm_func.sdc flow/config.mk \
   flow/setup.tcl flow/banks.tcl flow/synth_banks.tcl
 FLOW_FLOORPLAN_INPUTS := flow/layout.mk flow/outline.tcl flow/macros.tcl flow/tapcell.tcl \
-  flow/pins.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS := flow/layout.mk flow/place_repair.tcl
+  flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOW_PLACE_INPUTS := flow/layout.mk flow/place_repair.tcl flow/scan_stitch.tcl flow/clock_gates.tcl
+FLOW_CTS_INPUTS := flow/route.mk flow/cts.tcl flow/cts_repair.tcl constraints/ulm_func.sdc
+FLOW_ROUTE_INPUTS := flow/route.mk
 FLOW_TOOLS = $(shell yosys -V; openroad -version)
 
 # Stage $(1) runs the ORFS targets $(4) unless its key matches the one that
@@ -44,7 +42,7 @@ flow_stage = @mkdir -p $(FLOW_KEYS); \
     $(FLOW_ORFS) $(4) && echo $$key > $(FLOW_KEYS)/$(1).key; \
   fi
 
-.PHONY: synth floorplan gpl place flow-ci flow-checks floorplan-check floorplan-check-fails flow-report
+.PHONY: synth floorplan gpl place cts grt route final clock-report hold-report flow-ci flow-checks floorplan-check floorplan-check-fails flow-report
 
 synth:
 	$(call flow_stage,synth,none,$(FLOW_SYNTH_INPUTS),clean_synth do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
@@ -57,6 +55,46 @@ gpl: floorplan
 
 place: gpl
 	$(call flow_stage,place,gpl,$(FLOW_PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_RESULTS)/3_place.odb)
+
+cts: place
+	$(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),do-cts,$(FLOW_RESULTS)/4_cts.odb)
+
+grt: cts
+	$(call flow_stage,grt,cts,$(FLOW_ROUTE_INPUTS),do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb)
+
+route: grt
+	$(call flow_stage,route,grt,$(FLOW_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb)
+
+final: route
+	$(call flow_stage,final,route,$(FLOW_ROUTE_INPUTS),do-finish do-gds,$(FLOW_RESULTS)/6_final.gds)
+
+# clock arrivals at every flop and bank clock pin, by mode and corner, on the
+# routed database with its extracted parasitics (an empty SPEF estimates them)
+CLOCK_REPORT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_REPORT_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+
+clock-report: $(FLOW_OBJECTS)/vars.tcl
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    env ULM_CLOCK_ODB=$(CLOCK_REPORT_ODB) ULM_SPEF=$(CLOCK_REPORT_SPEF) ULM_CLOCK_MODE=$$mode ULM_CLOCK_CORNER=$$corner \
+	      ULM_CLOCK_SDC=$(FLOW_ROOT)/constraints/ulm_$$mode.sdc \
+	      $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/clock_report.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# hold after repair, hold buffer area and the bank inputs that needed them
+hold-report: $(FLOW_OBJECTS)/vars.tcl
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    env ULM_HOLD_ODB=$(CLOCK_REPORT_ODB) ULM_SPEF=$(CLOCK_REPORT_SPEF) ULM_HOLD_MODE=$$mode ULM_HOLD_CORNER=$$corner \
+	      ULM_HOLD_SDC=$(FLOW_ROOT)/constraints/ulm_$$mode.sdc \
+	      $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/hold_report.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 $(FLOW_OBJECTS)/vars.tcl: $(addprefix $(FLOW_ROOT)/flow/,config.mk layout.mk flow.mk)
 	$(FLOW_ORFS) vars
@@ -86,7 +124,7 @@ floorplan-check-fails: $(FLOW_OBJECTS)/vars.tcl
 	@grep "^FAIL bank row" $(FLOW_WORK)/bad_floorplan.log || { echo "the floorplan check failed for another reason"; exit 1; }
 
 floorplan-check: $(FLOW_OBJECTS)/vars.tcl
-	env ULM_CHECK_ODB=$(FLOORPLAN_CHECK_ODB) ULM_SCAN_STAGE=$(FLOW_SCAN_STAGE) \
+	env ULM_CHECK_ODB=$(FLOORPLAN_CHECK_ODB) \
 	  $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 # timing, cells and area after placement, and the picture build/flow/ulm_place.png

@@ -17,6 +17,9 @@ export TAPCELL_TCL = $(ULM_ROOT)/flow/tapcell.tcl
 # pins
 export FOOTPRINT_TCL = $(ULM_ROOT)/flow/pins.tcl
 
+# scan flops
+export POST_FLOORPLAN_TCL = $(ULM_ROOT)/flow/scan_swap.tcl
+
 # power grid
 export PDN_TCL = $(ULM_ROOT)/flow/pdn.tcl
 
@@ -28,4 +31,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL = $(ULM_ROOT)/flow/clock_gates.tcl
+export ULM_GATE_FANOUT = 24
 export POST_RESIZE_TCL = $(ULM_ROOT)/flow/place_repair.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ULM_ROOT)/flow/scan_stitch.tcl

@@ -2,6 +2,10 @@
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The platform's clock wire estimate (51 ohm/um) is far above M5's, which the
+# tree's trunks use, and would build a deeper tree than needed.
+set_wire_rc -clock -layer M5
+
 # The platform gives M8 and M9 no resistance, and power-grid analysis stops on
 # that (PSM-0021). The values are the extraction rules' for the mesh layers.
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -7,10 +7,18 @@ module ulm_clock_gate (
   output logic gated_clk
 );
 
-  // The gate is open while rst_n is low so that a synchronous reset reaches every flop behind it.
+  // The gate opens from the second cycle of reset on, so that a synchronous
+  // reset reaches every flop behind it. rst_n is registered first because the
+  // gate's enable is sampled well ahead of the flops' clock edge, and rst_n
+  // arrives too late in the cycle to reach every gate across the die.
+  logic reset_hold;
   logic gate_enable;
 
-  assign gate_enable = enable | ~rst_n;
+  always_ff @(posedge clk) begin
+    reset_hold <= ~rst_n;
+  end
+
+  assign gate_enable = enable | reset_hold;
 
   ICGx2_ASAP7_75t_L u_icg (
     .CLK  (clk),

@@ -12,7 +12,6 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set passed 0
 set failed 0
-set trial 0
 
 proc report {ok item detail} {
   global passed failed
@@ -250,6 +249,22 @@ foreach bterm [$block getBTerms] {
 report [expr {![llength $problems]}] "routing layers" \
   [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "MAX_ROUTING_LAYER M7, signal pins up to M7, supply pins on M9"}]
 
+# Vt mix: SLVT at most 25% of the standard cells
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+report [expr {$cells > 0 && $share <= 25.0}] "Vt mix" [format "%d of %d cells SLVT (%.1f%%, at most 25%%)" $slvt $cells $share]
+
 # scan chains: 32, from scan_in[i] to scan_out[i], through every flop
 set flops {}
 set scan_flops 0
@@ -262,65 +277,80 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Repair puts buffer trees on chain nets, so the walk takes every branch
+# through buffers and inverters, and a chain must still reach exactly one
+# next scan input or its own output port.
+proc chain_reach {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
 set problems {}
 set stitched 0
+set lengths {}
 for {set chain 0} {$chain < 32} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   set end ""
   while {$net ne "NULL" && $end eq ""} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        set end [$bterm getName]
-      }
-    }
-    set scan_inputs {}
-    set buffers {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal]} {
-        continue
-      } elseif {[[$iterm getMTerm] getName] eq "SI" && [dict exists $flops [$inst getName]]} {
-        lappend scan_inputs $inst
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        lappend buffers $inst
-      }
-    }
+    set next [chain_reach $net]
     set net "NULL"
-    if {[llength $scan_inputs] > 1} {
-      lappend problems "chain $chain forks into [llength $scan_inputs] scan inputs"
-    } elseif {[llength $scan_inputs] == 1} {
-      set inst [lindex $scan_inputs 0]
-      if {[dict get $flops [$inst getName]] == 0} {
+    set stages [lsearch -all -inline -index 0 $next flop]
+    set ports [lsearch -all -inline -index 0 $next port]
+    if {[llength $stages] > 1 || ([llength $stages] && [llength $ports])} {
+      lappend problems "chain $chain forks after $length flops"
+    } elseif {[llength $stages] == 1} {
+      set inst [lindex $stages 0 1]
+      if {![dict exists $flops [$inst getName]]} {
+        lappend problems "chain $chain runs into [$inst getName], which is no flop"
+      } elseif {[dict get $flops [$inst getName]] == 0} {
+        dict incr flops [$inst getName]
+        incr length
         set net [[$inst findITerm QN] getNet]
       } else {
         lappend problems "chain $chain runs into [$inst getName] twice"
       }
-      dict incr flops [$inst getName]
-      incr length
-    } elseif {[llength $buffers] == 1 && $end eq ""} {
-      set net [[[lindex $buffers 0] findITerm Y] getNet]
+    } elseif {[llength $ports] == 1} {
+      set end [lindex $ports 0 1]
+    } else {
+      lappend problems "chain $chain stops after $length flops"
     }
   }
   if {$length > 0 && $end eq "scan_out\[$chain\]"} {
     incr stitched
-  } elseif {$length > 0} {
+    lappend lengths $length
+  } elseif {$end ne ""} {
     lappend problems "chain $chain ends at '$end' after $length flops"
   }
 }
 set unchained [llength [lmap {name count} $flops { if {$count == 1} continue; set name }]]
-if {$stitched == 0 && $scan_flops == 0} {
-  set detail "not stitched: no scan flops among [dict size $flops] flops, 0 of 32 chains"
-  if {$::env(ULM_SCAN_STAGE) eq "trial"} {
-    incr trial
-    puts "TRIAL scan chains: $detail (allowed at the trial stage)"
-  } else {
-    report 0 "scan chains" $detail
-  }
-} else {
-  report [expr {$stitched == 32 && $unchained == 0 && ![llength $problems]}] "scan chains" \
-    [join [concat [list "$stitched of 32 chains stitched, $scan_flops scan flops, $unchained of [dict size $flops] flops on no chain or on several"] $problems] "; "]
+set detail "$stitched of 32 chains stitched, $scan_flops scan flops, $unchained of [dict size $flops] flops on no chain or on several"
+if {[llength $lengths]} {
+  append detail ", [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops a chain"
 }
+report [expr {$stitched == 32 && $unchained == 0 && $scan_flops == [dict size $flops] && ![llength $problems]}] \
+  "scan chains" [join [concat [list $detail] [lrange $problems 0 9]] "; "]
 
-puts "$passed passed, $failed failed, $trial skipped"
+puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

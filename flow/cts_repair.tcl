@@ -1,0 +1,163 @@
+# Bank clock pins and timing repair, run after clock_tree_synthesis
+
+# The tree's latencies feed the port budgets, so the constraints are read
+# again. SDC_FILE is unset by this step.
+set ::clock_tree_built 1
+source $::env(ULM_FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc late_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [$path arrival]
+}
+
+# mean arrival of the flops
+set block [ord::get_db_block]
+set total 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set arrival [late_arrival [sta::find_pin "[$inst getName]/CLK"]]
+  if {$arrival eq ""} {
+    error "[$inst getName]/CLK has no clock arrival"
+  }
+  set total [expr {$total + $arrival}]
+  incr flops
+}
+set mean [expr {$total / $flops}]
+puts [format "clock tree: mean arrival %.1f ps over %d flops" [expr {$mean * 1e12}] $flops]
+
+# A net behind a clock gate carries a gated clock, so only nets that reach
+# the clock port through buffers alone can feed a bank.
+proc free_running {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc output_arrival {inst} {
+  set pin [sta::find_pin "[$inst getName]/Y"]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [$path arrival]
+}
+
+# Each bank gets its own clock buffer beside its pins. The buffer hangs on
+# the nearest free-running tree net that arrives 20 to 60 ps ahead of the
+# flops' mean, which leaves room for the buffer and its wire. Joining a leaf
+# directly put up to 90 um of wire on it (440 ps of slew at the bank).
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ![free_running $net]} {
+    continue
+  }
+  set arrival [output_arrival $inst]
+  if {$arrival eq "" || $arrival < $mean - 60e-12 || $arrival > $mean - 20e-12} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend candidates [list $net $x $y $arrival]
+}
+if {![llength $candidates]} {
+  error "no free-running tree net 20 to 60 ps ahead of the mean"
+}
+puts [format "clock tree: %d tree nets 20 to 60 ps ahead of the mean" [llength $candidates]]
+
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set banks {}
+foreach entry $::ulm_bank_clock_pins {
+  lassign $entry name pin
+  dict lappend banks $name $pin
+}
+set index 0
+dict for {name pins} $banks {
+  set bank [$block findInst $name]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$bank findITerm $pin] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master "bank_clkbuf_$index"]
+  set bank_net [odb::dbNet_create $block "bank_clk_$index"]
+  $bank_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $bank_net
+  foreach pin $pins {
+    [$bank findITerm $pin] connect $bank_net
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s on bank_clkbuf_%d, fed from %s %.1f um away" $name $index [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  incr index
+}
+global_connect
+
+# legalise the bank buffers and measure the banks against the flops
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach entry $::ulm_bank_clock_pins {
+  lassign $entry name pin
+  set arrival [late_arrival [sta::find_pin "$name/$pin"]]
+  if {$arrival eq ""} {
+    error "$name/$pin has no clock arrival"
+  }
+  puts [format "clock tree: %s/%s at %.1f ps, %+.1f ps from the flops' mean" $name $pin \
+    [expr {$arrival * 1e12}] [expr {($arrival - $mean) * 1e12}]]
+}
+
+# The tree as built, for the clock report while repair runs
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# setup and hold repair on the built tree
+estimate_parasitics -placement
+repair_timing_helper
+
+set result [catch {detailed_placement} message]
+if {$result != 0} {
+  error "detailed placement after repair failed: $message"
+}
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,13 @@
+# ulm clock tree, routing and final settings, included by config.mk
+
+# clock tree
+export ULM_FLOW_SDC = $(ULM_ROOT)/constraints/ulm_func.sdc
+export PRE_CTS_TCL = $(ULM_ROOT)/flow/cts.tcl
+export POST_CTS_TCL = $(ULM_ROOT)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export ULM_CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export SKIP_REPORT_METRICS = 1
