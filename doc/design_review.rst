@@ -226,8 +226,10 @@ expected. Rows F1 to F5 are the findings of the models themselves.
        data in c+2.
      - ``make model`` (``MERGE_WRITE_INTO_COPY``). No directed bench test
        yet
-     - open. The RTL still cancels the copy (``ulm_arbiter``, ``ulm_alloc``)
-       and has no merge
+     - in the RTL (``ulm_arbiter``, ``ulm_req_xbar``), model passes.
+       ``test=compaction``, ``test=review_pool`` and ``test=random +seed=1``
+       reach the merge and pass, but none repeats the write at the phase
+       that starved the copy
    * - F4
      - An allocation checks its row for a pending fill while a miss picks
        that entry on the same edge with the old active count, and the fill

@@ -273,9 +273,12 @@ F5  An invalidate that completes only when no  The invalidate completes in the  
 F1 is against the specification's wording of ``ready``, which lowers it
 only in the cycle after accepting such an entry. The RTL's collector port
 already counts the cycles as the fix says. F2 and F3 are against the
-compaction rules of the specification. F4 and F5 are against its cache
-rules, which do not say when an allocation lowers the count and make an
-invalidate wait for no valid entry.
+compaction rules of the specification, and the RTL now has both fixes. For
+F2 the arbiter holds back writes to the whole moving segment. For F3 the
+copy is no longer cancelled, and the request crossbar merges the write held
+in c+2 into the copy's data. F4 and F5 are against its cache rules, which
+do not say when an allocation lowers the count and make an invalidate wait
+for no valid entry.
 
 The rules that earlier reviews had already fixed were restored too, and the
 models find each of them again.

@@ -119,7 +119,8 @@ address remapping         ``ulm_remap``             limit checks in P1, and in P
 bank arbiter              ``ulm_arbiter``           grants each bank's read port and write port for one
                                                     cycle
 request crossbar          ``ulm_req_xbar``          steers address, write data and half mask of each
-                                                    winner into the bank's request register
+                                                    winner into the bank's request register, and merges
+                                                    a held write to a copy's source row into the copy
 return crossbar           ``ulm_ret_xbar``          steers bank read data to the two collector read rows
                                                     (a half select for each lane pair), to the LSU lanes
                                                     (a 32-to-1 word select for each lane) and back into
@@ -386,8 +387,14 @@ The rules around it are the following.
   grant paths.
 - A write to row X (a register write or an LSU shared store) granted in c+1
   missed the copy's read. It is still in its bank's write request register
-  in c+2, and the bits under its half mask are merged into the copy's write
-  data there, so row Y gets the write too. A copy is never cancelled.
+  in c+2, and the macro performs it on row X at the end of that cycle. The
+  arbiter notes in c+1 the banks in which such a write was granted, and in
+  c+2 the request crossbar takes the halves under that write's half mask
+  from the request register instead of from the macro output, so row Y gets
+  the write too. A register write and an LSU store granted together in c+1
+  use different banks, and both are merged. A copy is never cancelled.
+- Nothing maps to row Y before k goes up, so no write to Y is granted before
+  c+3, and every such write reaches the macro after the copy's.
 - In c+2 the reservation holds all 16 write ports. Register writes, fill
   beats, LSU stores and clear writes wait one cycle.
 - Each moving segment has an old base, a new base and a moved count k.
@@ -416,11 +423,8 @@ c+4                                  2    row 8 written by W after the copy
 V reached row 10 after the copy had read it, so only the merge brings it to
 row 8. W and Z are mapped in P2 after k has moved and go to row 8 directly.
 A read of row 8 granted in c+3 reads at the end of c+4, after the copy's
-write at the end of c+3. The RTL of commit 4a32128 does not merge yet. It
-cancels the copy when a write to row X is granted in c+1 and copies the row
-again later, and the design review lists this as open. The pipeline model
-on the model page checks the reservation, the merge and the mapping
-together.
+write at the end of c+3. The pipeline model on the model page checks the
+reservation, the merge and the mapping together.
 
 Cache
 -----
@@ -986,6 +990,14 @@ Reset distribution
 ``rst_n`` arrives 470 ps into the cycle on the west edge and must reach all
 reset flops across the die in 937 - 470 - 28 = 439 ps. A buffer tree of
 about six levels (210 ps) and 250 um of wire (125 ps) fits in that.
+
+That leaves no room for logic after the tree, so ``rst_n`` must meet each
+flop at the reset gate of its D input and nowhere earlier. The RTL keeps the
+next state of every reset flop as a net of its own (the ``keep``
+attribute) and leaves the three state machines in their own encoding, so
+synthesis cannot fold ``rst_n`` into the next-state logic.
+Without it, the trial placement of commit 4a32128 took ``rst_n`` through 11
+levels to ``u_alloc.taken_waits`` and missed setup there by 41 ps.
 
 The clock gates' enables do not get ``rst_n`` itself. A gate samples its
 enable ahead of the flops' edge, by the gate's own delay and the buffer

@@ -145,6 +145,58 @@ foreach entry $::ulm_bank_clock_pins {
     [expr {$arrival * 1e12}] [expr {($arrival - $mean) * 1e12}]]
 }
 
+# skew trim
+# The builder balances gated branches in steps of a whole delay buffer, so
+# some gate copies land up to 85 ps ahead of the latest flops. Each leaf net
+# whose earliest flop is more than ULM_SKEW_TARGET ps ahead of the latest
+# sink gets one buffer in front of its flops.
+proc leaf_arrivals {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set pins {rclk wclk}
+    } elseif {[string match SDFH* [$master getName]]} {
+      set pins CLK
+    } else {
+      continue
+    }
+    foreach pin $pins {
+      set net [[$inst findITerm $pin] getNet]
+      dict lappend leaves [$net getName] [list "[$inst getName]/$pin" [late_arrival [sta::find_pin "[$inst getName]/$pin"]]]
+    }
+  }
+  return $leaves
+}
+
+set target [expr {$::env(ULM_SKEW_TARGET) * 1e-12}]
+set leaves [leaf_arrivals]
+set latest 0.0
+dict for {net sinks} $leaves {
+  foreach sink $sinks {
+    set latest [expr {max($latest, [lindex $sink 1])}]
+  }
+}
+set trimmed 0
+dict for {net sinks} $leaves {
+  set earliest [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
+  if {$earliest >= $latest - $target || [string match bank_clk_* $net]} {
+    continue
+  }
+  insert_buffer -net $net -buffer_cell $::env(ULM_SKEW_TRIM_CELL) -buffer_name "skew_trim_$trimmed" \
+    -net_name "skew_trim_net_$trimmed"
+  incr trimmed
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set arrivals {}
+dict for {net sinks} [leaf_arrivals] {
+  lappend arrivals {*}[lmap sink $sinks {lindex $sink 1}]
+}
+puts [format "clock tree: %d leaf nets trimmed, sinks now %.1f to %.1f ps" $trimmed \
+  [expr {[tcl::mathfunc::min {*}$arrivals] * 1e12}] [expr {[tcl::mathfunc::max {*}$arrivals] * 1e12}]]
+
 # The tree as built, for the clock report while repair runs
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 

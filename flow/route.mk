@@ -7,6 +7,8 @@ export POST_CTS_TCL = $(ULM_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export ULM_CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
+export ULM_SKEW_TARGET = 70
+export ULM_SKEW_TRIM_CELL = BUFx4f_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 10
 
 # routing

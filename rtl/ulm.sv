@@ -92,9 +92,9 @@ module ulm #(
   logic [6:0]  copy_source_row;
   logic [6:0]  copy_target_row;
   logic        copy_read_grant;
-  logic        copy_cancel;
   logic        copy_write;
   logic [15:0] copy_write_banks;
+  logic [15:0] copy_merge_banks;
   logic        clear_request;
   logic [6:0]  clear_row;
   logic        clear_grant;
@@ -128,7 +128,6 @@ module ulm #(
     .copy_source_row   (copy_source_row),
     .copy_target_row   (copy_target_row),
     .copy_read_grant   (copy_read_grant),
-    .copy_cancel       (copy_cancel),
     .copy_write        (copy_write),
     .clear_request     (clear_request),
     .clear_row         (clear_row),
@@ -347,14 +346,14 @@ module ulm #(
 
   logic [15:0][6:0] lsu_row;
   logic             lsu_writes_moving;
-  logic             lsu_writes_source;
+  logic [15:0]      lsu_source_banks;
 
   for (genvar bank = 0; bank < 16; bank++) begin : g_lsu_row
     assign lsu_row[bank] = att_global ? att_row : lsu_shared_row[bank];
   end
 
   assign lsu_writes_moving = att_write && !att_global && lsu_moving;
-  assign lsu_writes_source = att_write && !att_global && (lsu_copy_source & att_banks) != 16'h0000;
+  assign lsu_source_banks = att_write && !att_global ? lsu_copy_source & att_banks : 16'h0000;
 
   // Cache tags and fill
   logic         fill_request;
@@ -453,7 +452,7 @@ module ulm #(
     .lsu_write         (att_write),
     .lsu_banks         (att_banks),
     .lsu_moving        (lsu_writes_moving),
-    .lsu_copy_source   (lsu_writes_source),
+    .lsu_copy_source   (lsu_source_banks),
     .lsu_grant         (att_grant),
     .fill_request      (fill_request),
     .fill_request_banks (fill_banks),
@@ -464,7 +463,7 @@ module ulm #(
     .clear_grant       (clear_grant),
     .copy_write        (copy_write),
     .copy_write_banks  (copy_write_banks),
-    .copy_cancel       (copy_cancel),
+    .copy_merge_banks  (copy_merge_banks),
     .read_rd0          (read_rd0),
     .read_rd1          (read_rd1),
     .read_lsu          (read_lsu),
@@ -499,6 +498,7 @@ module ulm #(
     .write_fill        (write_fill),
     .write_lsu         (write_lsu),
     .write_copy        (copy_write_banks),
+    .merge_copy        (copy_merge_banks),
     .write_clear       (clear_grant),
     .wr_row            (reg_row[2]),
     .wr_lanes          (wr_lanes),

@@ -41,7 +41,6 @@ module ulm_alloc #(
   output logic [6:0]       copy_source_row,
   output logic [6:0]       copy_target_row,
   input  logic             copy_read_grant,
-  input  logic             copy_cancel,
   input  logic             copy_write,
   output logic             clear_request,
   output logic [6:0]       clear_row,
@@ -60,7 +59,9 @@ module ulm_alloc #(
     D_ALLOC_CLEAR
   } dispatch_state_t;
 
-  dispatch_state_t state;
+  // Left in its own encoding, because a re-encoded state register takes rst_n into the
+  // new next-state logic.
+  (* fsm_encoding = "none" *) dispatch_state_t state;
 
   logic [3:0] packet_kind;
   logic [2:0] packet_slot;
@@ -95,11 +96,17 @@ module ulm_alloc #(
 
   assign taken_pending = (taken & tag_pending) != '0;
 
+  // Next states are kept as nets, so synthesis applies rst_n after them and cannot fold it
+  // into their logic. rst_n arrives 470 ps into the cycle and must pass only the reset gate.
+  (* keep *) logic taken_waits_next;
+
+  assign taken_waits_next = taken_pending;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken_waits <= 1'b1;
     end else begin
-      taken_waits <= taken_pending;
+      taken_waits <= taken_waits_next;
     end
   end
 
@@ -114,7 +121,7 @@ module ulm_alloc #(
     C_GAP
   } compact_state_t;
 
-  compact_state_t compact;
+  (* fsm_encoding = "none" *) compact_state_t compact;
 
   logic       compact_request;
   logic       compact_idle;
@@ -191,6 +198,126 @@ module ulm_alloc #(
 
   assign commit = state == D_ALLOC_HOLD && hold_settled && !lsu_cache_busy && !taken_waits;
 
+  (* keep *) dispatch_state_t state_next;
+  (* keep *) logic disp_ready_next;
+  (* keep *) logic disp_resp_valid_next;
+  (* keep *) logic [15:0] disp_resp_next;
+  (* keep *) logic release_pending_next;
+  (* keep *) logic cache_hold_next;
+  (* keep *) logic hold_settled_next;
+  (* keep *) logic [6:0] limit_next;
+  (* keep *) logic epoch_next;
+  (* keep *) logic compact_request_next;
+  (* keep *) logic [1:0] hold_left_next;
+  (* keep *) logic [7:0] clear_left_next;
+  (* keep *) logic [6:0] clear_row_next;
+
+  always_comb begin
+    state_next = state;
+    disp_resp_next = disp_resp;
+    release_pending_next = release_pending;
+    cache_hold_next = cache_hold;
+    hold_settled_next = hold_settled;
+    limit_next = limit;
+    epoch_next = epoch;
+    compact_request_next = compact_request;
+    hold_left_next = hold_left;
+    clear_left_next = clear_left;
+    clear_row_next = clear_row;
+    disp_resp_valid_next = respond;
+    if (respond) begin
+      disp_resp_next = {packet_kind, respond_status, 5'd0,
+                        (packet_kind == KIND_ALLOCATE || packet_kind == KIND_RELEASE) ? packet_slot : 3'd0};
+    end
+    disp_ready_next = state == D_IDLE && !accept;
+    if (release_now) begin
+      epoch_next = !epoch;
+    end
+    if (compact == C_DECIDE && compact_request) begin
+      compact_request_next = 1'b0;
+    end
+    if (compact == C_IDLE && compact_request) begin
+      compact_request_next = 1'b0;
+    end
+    case (state)
+      D_IDLE: begin
+        if (accept) begin
+          state_next = D_DECODE;
+          release_pending_next = release_now;
+        end
+      end
+      D_DECODE: begin
+        state_next = D_IDLE;
+        case (packet_kind)
+          KIND_ALLOCATE: begin
+            if (!slot_allocated[packet_slot]) begin
+              state_next = D_ALLOC_WAIT;
+            end
+          end
+          KIND_RELEASE: begin
+            if (release_pending) begin
+              state_next = D_DRAIN;
+            end
+          end
+          KIND_CONFIGURE: begin
+            if (packet_limit == 7'd0) begin
+              limit_next = 7'd1;
+            end else if ({25'd0, packet_limit} > TAG_ENTRIES) begin
+              limit_next = 7'(TAG_ENTRIES);
+            end else begin
+              limit_next = packet_limit;
+            end
+          end
+          default: begin
+            state_next = D_IDLE;
+          end
+        endcase
+      end
+      D_DRAIN: begin
+        if (!old_epoch_busy) begin
+          state_next = D_IDLE;
+          compact_request_next = 1'b1;
+        end
+      end
+      D_ALLOC_WAIT: begin
+        if (compact_idle) begin
+          if (alloc_fits) begin
+            state_next = D_ALLOC_HOLD;
+            cache_hold_next = 1'b1;
+            hold_settled_next = 1'b0;
+          end else begin
+            state_next = D_IDLE;
+          end
+        end
+      end
+      D_ALLOC_HOLD: begin
+        hold_settled_next = 1'b1;
+        if (commit) begin
+          state_next = D_ALLOC_CLEAR;
+          hold_left_next = 2'd3;
+          clear_left_next = alloc_rows;
+          clear_row_next = top;
+        end
+      end
+      D_ALLOC_CLEAR: begin
+        if (hold_left != 2'd0) begin
+          hold_left_next = hold_left - 2'd1;
+        end else begin
+          cache_hold_next = 1'b0;
+        end
+        if (clear_left == 8'd0 && hold_left == 2'd0) begin
+          state_next = D_IDLE;
+        end else if (clear_grant) begin
+          clear_left_next = clear_left - 8'd1;
+          clear_row_next = clear_row + 7'd1;
+        end
+      end
+      default: begin
+        state_next = D_IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= D_IDLE;
@@ -203,101 +330,23 @@ module ulm_alloc #(
       limit <= 7'(TAG_ENTRIES);
       epoch <= 1'b0;
       compact_request <= 1'b0;
+      hold_left <= 2'd0;
       clear_left <= 8'd0;
       clear_row <= 7'd0;
     end else begin
-      disp_resp_valid <= respond;
-      if (respond) begin
-        disp_resp <= {packet_kind, respond_status, 5'd0,
-                      (packet_kind == KIND_ALLOCATE || packet_kind == KIND_RELEASE) ? packet_slot : 3'd0};
-      end
-      disp_ready <= state == D_IDLE && !accept;
-      if (release_now) begin
-        epoch <= !epoch;
-      end
-      if (compact == C_DECIDE && compact_request) begin
-        compact_request <= 1'b0;
-      end
-      if (compact == C_IDLE && compact_request) begin
-        compact_request <= 1'b0;
-      end
-      case (state)
-        D_IDLE: begin
-          if (accept) begin
-            state <= D_DECODE;
-            release_pending <= release_now;
-          end
-        end
-        D_DECODE: begin
-          state <= D_IDLE;
-          case (packet_kind)
-            KIND_ALLOCATE: begin
-              if (!slot_allocated[packet_slot]) begin
-                state <= D_ALLOC_WAIT;
-              end
-            end
-            KIND_RELEASE: begin
-              if (release_pending) begin
-                state <= D_DRAIN;
-              end
-            end
-            KIND_CONFIGURE: begin
-              if (packet_limit == 7'd0) begin
-                limit <= 7'd1;
-              end else if ({25'd0, packet_limit} > TAG_ENTRIES) begin
-                limit <= 7'(TAG_ENTRIES);
-              end else begin
-                limit <= packet_limit;
-              end
-            end
-            default: begin
-              state <= D_IDLE;
-            end
-          endcase
-        end
-        D_DRAIN: begin
-          if (!old_epoch_busy) begin
-            state <= D_IDLE;
-            compact_request <= 1'b1;
-          end
-        end
-        D_ALLOC_WAIT: begin
-          if (compact_idle) begin
-            if (alloc_fits) begin
-              state <= D_ALLOC_HOLD;
-              cache_hold <= 1'b1;
-              hold_settled <= 1'b0;
-            end else begin
-              state <= D_IDLE;
-            end
-          end
-        end
-        D_ALLOC_HOLD: begin
-          hold_settled <= 1'b1;
-          if (commit) begin
-            state <= D_ALLOC_CLEAR;
-            hold_left <= 2'd3;
-            clear_left <= alloc_rows;
-            clear_row <= top;
-          end
-        end
-        D_ALLOC_CLEAR: begin
-          if (hold_left != 2'd0) begin
-            hold_left <= hold_left - 2'd1;
-          end else begin
-            cache_hold <= 1'b0;
-          end
-          if (clear_left == 8'd0 && hold_left == 2'd0) begin
-            state <= D_IDLE;
-          end else if (clear_grant) begin
-            clear_left <= clear_left - 8'd1;
-            clear_row <= clear_row + 7'd1;
-          end
-        end
-        default: begin
-          state <= D_IDLE;
-        end
-      endcase
+      state <= state_next;
+      disp_ready <= disp_ready_next;
+      disp_resp_valid <= disp_resp_valid_next;
+      disp_resp <= disp_resp_next;
+      release_pending <= release_pending_next;
+      cache_hold <= cache_hold_next;
+      hold_settled <= hold_settled_next;
+      limit <= limit_next;
+      epoch <= epoch_next;
+      compact_request <= compact_request_next;
+      hold_left <= hold_left_next;
+      clear_left <= clear_left_next;
+      clear_row <= clear_row_next;
     end
   end
 
@@ -305,6 +354,27 @@ module ulm_alloc #(
   assign invalidate = state == D_DECODE && packet_kind == KIND_INVALIDATE;
 
   // Packet fields
+  (* keep *) logic [3:0] packet_kind_next;
+  (* keep *) logic [2:0] packet_slot_next;
+  (* keep *) logic [6:0] packet_regs_next;
+  (* keep *) logic [6:0] packet_shared_next;
+  (* keep *) logic [6:0] packet_limit_next;
+
+  always_comb begin
+    packet_kind_next = packet_kind;
+    packet_slot_next = packet_slot;
+    packet_regs_next = packet_regs;
+    packet_shared_next = packet_shared;
+    packet_limit_next = packet_limit;
+    if (accept) begin
+      packet_kind_next = disp_data[63:60];
+      packet_slot_next = disp_data[2:0];
+      packet_regs_next = disp_data[14:8];
+      packet_shared_next = disp_data[22:16];
+      packet_limit_next = disp_data[6:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_kind <= 4'd0;
@@ -312,12 +382,12 @@ module ulm_alloc #(
       packet_regs <= 7'd0;
       packet_shared <= 7'd0;
       packet_limit <= 7'd0;
-    end else if (accept) begin
-      packet_kind <= disp_data[63:60];
-      packet_slot <= disp_data[2:0];
-      packet_regs <= disp_data[14:8];
-      packet_shared <= disp_data[22:16];
-      packet_limit <= disp_data[6:0];
+    end else begin
+      packet_kind <= packet_kind_next;
+      packet_slot <= packet_slot_next;
+      packet_regs <= packet_regs_next;
+      packet_shared <= packet_shared_next;
+      packet_limit <= packet_limit_next;
     end
   end
 
@@ -337,6 +407,38 @@ module ulm_alloc #(
   assign move_size = seg_size[move_seg];
   assign move_done = compact == C_WRITE && copy_write && move_count + 7'd1 == move_size;
 
+  (* keep *) logic [7:0] slot_allocated_next;
+  (* keep *) logic [15:0][6:0] seg_base_next;
+  (* keep *) logic [15:0][6:0] seg_size_next;
+  (* keep *) logic [6:0] top_next;
+
+  always_comb begin
+    slot_allocated_next = slot_allocated;
+    seg_base_next = seg_base;
+    seg_size_next = seg_size;
+    top_next = top;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (release_now && disp_data[2:0] == 3'(slot)) begin
+        slot_allocated_next[slot] = 1'b0;
+      end else if (slot_set[slot]) begin
+        slot_allocated_next[slot] = 1'b1;
+      end
+    end
+    if (commit) begin
+      seg_base_next[{packet_slot, 1'b0}] = top;
+      seg_size_next[{packet_slot, 1'b0}] = packet_regs;
+      seg_base_next[{packet_slot, 1'b1}] = top + packet_regs;
+      seg_size_next[{packet_slot, 1'b1}] = packet_shared;
+      top_next = alloc_top[6:0];
+    end
+    if (move_done) begin
+      seg_base_next[move_seg] = move_base;
+    end
+    if (compact == C_DECIDE && !compact_request && !best_valid) begin
+      top_next = cursor;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_allocated <= 8'h00;
@@ -344,26 +446,10 @@ module ulm_alloc #(
       seg_size <= '0;
       top <= 7'd0;
     end else begin
-      for (int slot = 0; slot < 8; slot++) begin
-        if (release_now && disp_data[2:0] == 3'(slot)) begin
-          slot_allocated[slot] <= 1'b0;
-        end else if (slot_set[slot]) begin
-          slot_allocated[slot] <= 1'b1;
-        end
-      end
-      if (commit) begin
-        seg_base[{packet_slot, 1'b0}] <= top;
-        seg_size[{packet_slot, 1'b0}] <= packet_regs;
-        seg_base[{packet_slot, 1'b1}] <= top + packet_regs;
-        seg_size[{packet_slot, 1'b1}] <= packet_shared;
-        top <= alloc_top[6:0];
-      end
-      if (move_done) begin
-        seg_base[move_seg] <= move_base;
-      end
-      if (compact == C_DECIDE && !compact_request && !best_valid) begin
-        top <= cursor;
-      end
+      slot_allocated <= slot_allocated_next;
+      seg_base <= seg_base_next;
+      seg_size <= seg_size_next;
+      top <= top_next;
     end
   end
 
@@ -383,6 +469,96 @@ module ulm_alloc #(
                  && scan_base >= cursor
                  && (!best_valid || scan_base < best_base);
 
+  (* keep *) compact_state_t compact_next;
+  (* keep *) logic [6:0] cursor_next;
+  (* keep *) logic [3:0] scan_index_next;
+  (* keep *) logic best_valid_next;
+  (* keep *) logic [3:0] best_seg_next;
+  (* keep *) logic [6:0] best_base_next;
+  (* keep *) logic [6:0] best_size_next;
+  (* keep *) logic move_active_next;
+  (* keep *) logic [3:0] move_seg_next;
+  (* keep *) logic [6:0] move_base_next;
+  (* keep *) logic [6:0] move_count_next;
+
+  always_comb begin
+    compact_next = compact;
+    cursor_next = cursor;
+    scan_index_next = scan_index;
+    best_valid_next = best_valid;
+    best_seg_next = best_seg;
+    best_base_next = best_base;
+    best_size_next = best_size;
+    move_active_next = move_active;
+    move_seg_next = move_seg;
+    move_base_next = move_base;
+    move_count_next = move_count;
+    case (compact)
+      C_IDLE: begin
+        if (compact_request) begin
+          compact_next = C_SCAN;
+          cursor_next = 7'd0;
+          scan_index_next = 4'd0;
+          best_valid_next = 1'b0;
+        end
+      end
+      C_SCAN: begin
+        if (scan_hit) begin
+          best_valid_next = 1'b1;
+          best_seg_next = scan_index;
+          best_base_next = scan_base;
+          best_size_next = scan_size;
+        end
+        scan_index_next = scan_index + 4'd1;
+        if (scan_index == 4'd15) begin
+          compact_next = C_DECIDE;
+        end
+      end
+      C_DECIDE: begin
+        scan_index_next = 4'd0;
+        best_valid_next = 1'b0;
+        if (compact_request) begin
+          compact_next = C_SCAN;
+          cursor_next = 7'd0;
+        end else if (!best_valid) begin
+          compact_next = C_IDLE;
+        end else if (best_base == cursor) begin
+          compact_next = C_SCAN;
+          cursor_next = cursor + best_size;
+        end else begin
+          compact_next = C_COPY;
+          move_active_next = 1'b1;
+          move_seg_next = best_seg;
+          move_base_next = cursor;
+          move_count_next = 7'd0;
+        end
+      end
+      C_COPY: begin
+        if (copy_read_grant) begin
+          compact_next = C_READ;
+        end
+      end
+      C_READ: begin
+        compact_next = C_WRITE;
+      end
+      C_WRITE: begin
+        compact_next = C_GAP;
+        if (move_done) begin
+          move_active_next = 1'b0;
+          cursor_next = cursor + move_size;
+        end else if (copy_write) begin
+          move_count_next = move_count + 7'd1;
+        end
+      end
+      C_GAP: begin
+        compact_next = move_active ? C_COPY : C_SCAN;
+      end
+      default: begin
+        compact_next = C_IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compact <= C_IDLE;
@@ -397,70 +573,17 @@ module ulm_alloc #(
       move_base <= 7'd0;
       move_count <= 7'd0;
     end else begin
-      case (compact)
-        C_IDLE: begin
-          if (compact_request) begin
-            compact <= C_SCAN;
-            cursor <= 7'd0;
-            scan_index <= 4'd0;
-            best_valid <= 1'b0;
-          end
-        end
-        C_SCAN: begin
-          if (scan_hit) begin
-            best_valid <= 1'b1;
-            best_seg <= scan_index;
-            best_base <= scan_base;
-            best_size <= scan_size;
-          end
-          scan_index <= scan_index + 4'd1;
-          if (scan_index == 4'd15) begin
-            compact <= C_DECIDE;
-          end
-        end
-        C_DECIDE: begin
-          scan_index <= 4'd0;
-          best_valid <= 1'b0;
-          if (compact_request) begin
-            compact <= C_SCAN;
-            cursor <= 7'd0;
-          end else if (!best_valid) begin
-            compact <= C_IDLE;
-          end else if (best_base == cursor) begin
-            compact <= C_SCAN;
-            cursor <= cursor + best_size;
-          end else begin
-            compact <= C_COPY;
-            move_active <= 1'b1;
-            move_seg <= best_seg;
-            move_base <= cursor;
-            move_count <= 7'd0;
-          end
-        end
-        C_COPY: begin
-          if (copy_read_grant) begin
-            compact <= C_READ;
-          end
-        end
-        C_READ: begin
-          compact <= copy_cancel ? C_GAP : C_WRITE;
-        end
-        C_WRITE: begin
-          compact <= C_GAP;
-          if (move_done) begin
-            move_active <= 1'b0;
-            cursor <= cursor + move_size;
-          end else if (copy_write) begin
-            move_count <= move_count + 7'd1;
-          end
-        end
-        C_GAP: begin
-          compact <= move_active ? C_COPY : C_SCAN;
-        end
-        default: begin
-          compact <= C_IDLE;
-        end
-      endcase
+      compact <= compact_next;
+      cursor <= cursor_next;
+      scan_index <= scan_index_next;
+      best_valid <= best_valid_next;
+      best_seg <= best_seg_next;
+      best_base <= best_base_next;
+      best_size <= best_size_next;
+      move_active <= move_active_next;
+      move_seg <= move_seg_next;
+      move_base <= move_base_next;
+      move_count <= move_count_next;
     end
   end
 

@@ -4,7 +4,8 @@
 // compaction engine share what is left, and one that has lost four cycles in a row gets
 // a forced grant three cycles later. Forced grants rotate among the three and are spaced
 // at least eight cycles apart, and every copy read counts as one of them, so the
-// register pipe never loses more than two cycles in any eight.
+// register pipe never loses more than two cycles in any eight. A write that reaches the
+// copy's source row in the cycle after the copy read is merged into the copy's write.
 module ulm_arbiter (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,7 +35,7 @@ module ulm_arbiter (
   input  logic        lsu_write,
   input  logic [15:0] lsu_banks,
   input  logic        lsu_moving,
-  input  logic        lsu_copy_source,
+  input  logic [15:0] lsu_copy_source,
   output logic        lsu_grant,
 
   // Fill beat
@@ -49,7 +50,7 @@ module ulm_arbiter (
   output logic        clear_grant,
   output logic        copy_write,
   output logic [15:0] copy_write_banks,
-  output logic        copy_cancel,
+  output logic [15:0] copy_merge_banks,
 
   // Port selects for the request crossbar
   output logic [15:0] read_rd0,
@@ -189,11 +190,11 @@ module ulm_arbiter (
                        && !(block_copy_source && lsu_moving);
   assign lsu_grant = lsu_valid && (lsu_no_banks || force_lsu || (lsu_write ? lsu_write_free : lsu_read_free));
 
-  logic lsu_writes_source;
-  logic reg_writes_source;
+  // Banks written to the copy's source row
+  logic [15:0] source_write_banks;
 
-  assign lsu_writes_source = lsu_grant && lsu_write && lsu_copy_source;
-  assign reg_writes_source = wr_go && wr_in_range && wr_copy_source && wr_banks16 != 16'h0000;
+  assign source_write_banks = (wr_copy_source ? reg_write_banks : 16'h0000)
+                            | (write_lsu & lsu_copy_source);
 
   // Copy read, whole row, only in a cycle allowed to the forced grants and with no write
   // to the moving segment asked for
@@ -213,17 +214,24 @@ module ulm_arbiter (
                     && (force_copy
                         || (reg_write_asks == 16'h0000 && !fill_request && !lsu_writes_ask && !copy_write_stage));
 
-  // Copy stages: read in c, cancel check in c+1, write in c+2
-  assign copy_cancel = copy_read_stage && (reg_writes_source || lsu_writes_source);
+  // Copy stages: read in c, write in c+2
   assign copy_write = copy_write_stage;
+
+  // Next states are kept as nets, so synthesis applies rst_n after them and cannot fold it
+  // into their logic. rst_n arrives 470 ps into the cycle and must pass only the reset gate.
+  (* keep *) logic copy_read_stage_next;
+  (* keep *) logic copy_write_stage_next;
+
+  assign copy_read_stage_next = copy_read_grant;
+  assign copy_write_stage_next = copy_read_stage;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_read_stage <= 1'b0;
       copy_write_stage <= 1'b0;
     end else begin
-      copy_read_stage <= copy_read_grant;
-      copy_write_stage <= copy_read_stage && !copy_cancel;
+      copy_read_stage <= copy_read_stage_next;
+      copy_write_stage <= copy_write_stage_next;
     end
   end
 
@@ -235,8 +243,22 @@ module ulm_arbiter (
       if (!rst_n) begin
         copy_write_banks[bank] <= 1'b0;
       end else begin
-        copy_write_banks[bank] <= copy_read_stage && !copy_cancel;
+        copy_write_banks[bank] <= copy_read_stage;
       end
+    end
+  end
+
+  // A write granted to the source row in c+1 missed the copy's read. It is still in its
+  // bank's request register in c+2, where the crossbar merges it into the copy's data.
+  (* keep *) logic [15:0] copy_merge_banks_next;
+
+  assign copy_merge_banks_next = copy_read_stage ? source_write_banks : 16'h0000;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_merge_banks <= 16'h0000;
+    end else begin
+      copy_merge_banks <= copy_merge_banks_next;
     end
   end
 
@@ -274,16 +296,26 @@ module ulm_arbiter (
   logic fill_lost;
   logic copy_lost;
 
+  (* keep *) logic lsu_lost_next;
+  (* keep *) logic fill_lost_next;
+  (* keep *) logic copy_lost_next;
+
+  always_comb begin
+    lsu_lost_next = lsu_valid && !lsu_grant;
+    fill_lost_next = fill_request && !fill_grant;
+    copy_lost_next = (copy_read_request && !copy_read_grant && !copy_read_stage && !copy_write_stage)
+                  || (clear_request && !clear_grant);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lsu_lost <= 1'b0;
       fill_lost <= 1'b0;
       copy_lost <= 1'b0;
     end else begin
-      lsu_lost <= lsu_valid && !lsu_grant;
-      fill_lost <= fill_request && !fill_grant;
-      copy_lost <= (copy_read_request && !copy_read_grant && !copy_read_stage && !copy_write_stage)
-                || (clear_request && !clear_grant);
+      lsu_lost <= lsu_lost_next;
+      fill_lost <= fill_lost_next;
+      copy_lost <= copy_lost_next;
     end
   end
 
@@ -304,6 +336,32 @@ module ulm_arbiter (
     endcase
   end
 
+  (* keep *) logic [2:0] force_plan_next;
+  (* keep *) logic [2:0] force_active_next;
+  (* keep *) logic [2:0] cooldown_next;
+  (* keep *) logic [1:0] rotate_next;
+  (* keep *) logic [2:0] lost_lsu_next;
+  (* keep *) logic [2:0] lost_fill_next;
+  (* keep *) logic [2:0] lost_copy_next;
+
+  always_comb begin
+    cooldown_next = cooldown;
+    rotate_next = rotate;
+    lost_lsu_next = lsu_lost ? (lost_lsu == 3'd4 ? 3'd4 : lost_lsu + 3'd1) : 3'd0;
+    lost_fill_next = fill_lost ? (lost_fill == 3'd4 ? 3'd4 : lost_fill + 3'd1) : 3'd0;
+    lost_copy_next = copy_lost ? (lost_copy == 3'd4 ? 3'd4 : lost_copy + 3'd1) : 3'd0;
+    force_active_next = force_plan;
+    force_plan_next = plan_now ? pick : 3'b000;
+    if (plan_now || (copy_read_grant && !force_copy)) begin
+      cooldown_next = 3'd7;
+    end else if (cooldown != 3'd0) begin
+      cooldown_next = cooldown - 3'd1;
+    end
+    if (plan_now) begin
+      rotate_next = pick[0] ? 2'd1 : (pick[1] ? 2'd2 : 2'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       force_plan <= 3'b000;
@@ -314,19 +372,13 @@ module ulm_arbiter (
       lost_fill <= 3'd0;
       lost_copy <= 3'd0;
     end else begin
-      lost_lsu <= lsu_lost ? (lost_lsu == 3'd4 ? 3'd4 : lost_lsu + 3'd1) : 3'd0;
-      lost_fill <= fill_lost ? (lost_fill == 3'd4 ? 3'd4 : lost_fill + 3'd1) : 3'd0;
-      lost_copy <= copy_lost ? (lost_copy == 3'd4 ? 3'd4 : lost_copy + 3'd1) : 3'd0;
-      force_active <= force_plan;
-      force_plan <= plan_now ? pick : 3'b000;
-      if (plan_now || (copy_read_grant && !force_copy)) begin
-        cooldown <= 3'd7;
-      end else if (cooldown != 3'd0) begin
-        cooldown <= cooldown - 3'd1;
-      end
-      if (plan_now) begin
-        rotate <= pick[0] ? 2'd1 : (pick[1] ? 2'd2 : 2'd0);
-      end
+      force_plan <= force_plan_next;
+      force_active <= force_active_next;
+      cooldown <= cooldown_next;
+      rotate <= rotate_next;
+      lost_lsu <= lost_lsu_next;
+      lost_fill <= lost_fill_next;
+      lost_copy <= lost_copy_next;
     end
   end
 

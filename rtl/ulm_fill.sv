@@ -41,24 +41,34 @@ module ulm_fill (
 
   assign beat_in = link_up && l2_fill_valid;
 
+  // Next states are kept as nets, so synthesis applies rst_n after them and cannot fold it
+  // into their logic. rst_n arrives 470 ps into the cycle and must pass only the reset gate.
+  (* keep *) logic beat_seen_next;
+  (* keep *) logic [5:0] beat_entry_next;
+  (* keep *) logic beat_last_next;
+
+  assign beat_seen_next = beat_in;
+  assign beat_entry_next = l2_fill_entry;
+  assign beat_last_next = l2_fill_beat == 2'd3;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_seen <= 1'b0;
       beat_entry <= 6'd0;
       beat_last <= 1'b0;
     end else begin
-      beat_seen <= beat_in;
-      beat_entry <= l2_fill_entry;
-      beat_last <= l2_fill_beat == 2'd3;
+      beat_seen <= beat_seen_next;
+      beat_entry <= beat_entry_next;
+      beat_last <= beat_last_next;
     end
   end
 
   // Next state
-  logic            receive_line_next;
-  logic            write_line_next;
-  logic [1:0][5:0] line_entry_next;
-  logic [1:0][2:0] arrived_next;
-  logic [1:0][2:0] written_next;
+  (* keep *) logic            receive_line_next;
+  (* keep *) logic            write_line_next;
+  (* keep *) logic [1:0][5:0] line_entry_next;
+  (* keep *) logic [1:0][2:0] arrived_next;
+  (* keep *) logic [1:0][2:0] written_next;
   logic            last_write;
 
   assign last_write = write_grant && written[write_line] == 3'd3;
@@ -95,6 +105,22 @@ module ulm_fill (
   assign beat_next = written_next[write_line_next][1:0];
   assign request_next = arrived_next[write_line_next] != written_next[write_line_next];
 
+  (* keep *) logic write_request_next;
+  (* keep *) logic [6:0] write_row_next;
+  (* keep *) logic [15:0] write_banks_next;
+  (* keep *) logic [1:0] write_halves_next;
+  (* keep *) logic [7:0] select_next;
+  (* keep *) logic fill_done_next;
+  (* keep *) logic [5:0] fill_entry_next;
+
+  assign write_request_next = request_next;
+  assign write_row_next = ~{1'b0, line_entry_next[write_line_next]};
+  assign write_banks_next = {{8{request_next && beat_next[0]}}, {8{request_next && !beat_next[0]}}};
+  assign write_halves_next = {request_next && beat_next[1], request_next && !beat_next[1]};
+  assign select_next = 8'h01 << {write_line_next, beat_next};
+  assign fill_done_next = last_write;
+  assign fill_entry_next = line_entry[write_line];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       receive_line <= 1'b0;
@@ -115,13 +141,13 @@ module ulm_fill (
       line_entry <= line_entry_next;
       arrived <= arrived_next;
       written <= written_next;
-      write_request <= request_next;
-      write_row <= ~{1'b0, line_entry_next[write_line_next]};
-      write_banks <= {{8{request_next && beat_next[0]}}, {8{request_next && !beat_next[0]}}};
-      write_halves <= {request_next && beat_next[1], request_next && !beat_next[1]};
-      select <= 8'h01 << {write_line_next, beat_next};
-      fill_done <= last_write;
-      fill_entry <= line_entry[write_line];
+      write_request <= write_request_next;
+      write_row <= write_row_next;
+      write_banks <= write_banks_next;
+      write_halves <= write_halves_next;
+      select <= select_next;
+      fill_done <= fill_done_next;
+      fill_entry <= fill_entry_next;
     end
   end
 

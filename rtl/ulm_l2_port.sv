@@ -28,6 +28,28 @@ module ulm_l2_port (
   assign request_ready = l2_link_up && credits != 3'd0;
   assign send = request_valid && request_ready;
 
+  // Next states are kept as nets, so synthesis applies rst_n after them and cannot fold it
+  // into their logic. rst_n arrives 470 ps into the cycle and must pass only the reset gate.
+  (* keep *) logic l2_link_up_next;
+  (* keep *) logic [2:0] credits_next;
+  (* keep *) logic [1:0] initial_grants_next;
+  (* keep *) logic l2_fill_credit_next;
+  (* keep *) logic l2_req_valid_next;
+
+  always_comb begin
+    initial_grants_next = initial_grants;
+    l2_link_up_next = 1'b1;
+    l2_req_valid_next = send;
+    credits_next = credits + {2'd0, l2_link_up && l2_req_credit} - {2'd0, send};
+    l2_fill_credit_next = 1'b0;
+    if (l2_link_up && initial_grants != 2'd0) begin
+      initial_grants_next = initial_grants - 2'd1;
+      l2_fill_credit_next = 1'b1;
+    end else if (fill_done) begin
+      l2_fill_credit_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_link_up <= 1'b0;
@@ -36,24 +58,28 @@ module ulm_l2_port (
       l2_fill_credit <= 1'b0;
       l2_req_valid <= 1'b0;
     end else begin
-      l2_link_up <= 1'b1;
-      l2_req_valid <= send;
-      credits <= credits + {2'd0, l2_link_up && l2_req_credit} - {2'd0, send};
-      l2_fill_credit <= 1'b0;
-      if (l2_link_up && initial_grants != 2'd0) begin
-        initial_grants <= initial_grants - 2'd1;
-        l2_fill_credit <= 1'b1;
-      end else if (fill_done) begin
-        l2_fill_credit <= 1'b1;
-      end
+      l2_link_up <= l2_link_up_next;
+      credits <= credits_next;
+      initial_grants <= initial_grants_next;
+      l2_fill_credit <= l2_fill_credit_next;
+      l2_req_valid <= l2_req_valid_next;
+    end
+  end
+
+  (* keep *) logic [63:0] l2_req_next;
+
+  always_comb begin
+    l2_req_next = l2_req;
+    if (send) begin
+      l2_req_next = request;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_req <= 64'h0;
-    end else if (send) begin
-      l2_req <= request;
+    end else begin
+      l2_req <= l2_req_next;
     end
   end
 

@@ -84,7 +84,9 @@ module ulm_lsu_seq #(
     Q_TOKEN
   } seq_state_t;
 
-  seq_state_t state;
+  // Left in its own encoding, because a re-encoded state register takes rst_n into the
+  // new next-state logic.
+  (* fsm_encoding = "none" *) seq_state_t state;
 
   // Request register
   logic         ready;
@@ -138,6 +140,39 @@ module ulm_lsu_seq #(
     head_conflict <= port_conflict;
   end
 
+  // Next states are kept as nets, so synthesis applies rst_n after them and cannot fold it
+  // into their logic. rst_n arrives 470 ps into the cycle and must pass only the reset gate.
+  (* keep *) logic ready_next;
+  (* keep *) logic head_valid_next;
+  (* keep *) logic [1:0] head_op_next;
+  (* keep *) logic [2:0] head_wg_next;
+  (* keep *) logic [5:0] head_tag_next;
+  (* keep *) logic [15:0] head_mask_next;
+  (* keep *) logic head_slot_ok_next;
+  (* keep *) logic head_epoch_next;
+
+  always_comb begin
+    head_valid_next = head_valid;
+    head_op_next = head_op;
+    head_wg_next = head_wg;
+    head_tag_next = head_tag;
+    head_mask_next = head_mask;
+    head_slot_ok_next = head_slot_ok;
+    head_epoch_next = head_epoch;
+    ready_next = !(accept || (head_valid && !head_free));
+    if (accept) begin
+      head_valid_next = 1'b1;
+      head_op_next = lsu_req_op;
+      head_wg_next = lsu_req_wg;
+      head_tag_next = lsu_req_tag;
+      head_mask_next = lsu_req_mask;
+      head_slot_ok_next = slot_allocated[lsu_req_wg];
+      head_epoch_next = epoch;
+    end else if (head_free) begin
+      head_valid_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
@@ -149,18 +184,14 @@ module ulm_lsu_seq #(
       head_slot_ok <= 1'b0;
       head_epoch <= 1'b0;
     end else begin
-      ready <= !(accept || (head_valid && !head_free));
-      if (accept) begin
-        head_valid <= 1'b1;
-        head_op <= lsu_req_op;
-        head_wg <= lsu_req_wg;
-        head_tag <= lsu_req_tag;
-        head_mask <= lsu_req_mask;
-        head_slot_ok <= slot_allocated[lsu_req_wg];
-        head_epoch <= epoch;
-      end else if (head_free) begin
-        head_valid <= 1'b0;
-      end
+      ready <= ready_next;
+      head_valid <= head_valid_next;
+      head_op <= head_op_next;
+      head_wg <= head_wg_next;
+      head_tag <= head_tag_next;
+      head_mask <= head_mask_next;
+      head_slot_ok <= head_slot_ok_next;
+      head_epoch <= head_epoch_next;
     end
   end
 
@@ -408,19 +439,135 @@ module ulm_lsu_seq #(
   assign line_advance = state == Q_LOOK && !cache_hold && (lookup_valid ? att_free : !lookup_pending && is_store);
   assign line_load = (state == Q_FIRST && is_global) || line_advance;
 
+  (* keep *) logic [24:0] line_next;
+  (* keep *) logic [15:0] line_lanes_next;
+
+  always_comb begin
+    line_next = line;
+    line_lanes_next = line_lanes;
+    if (accept) begin
+      line_lanes_next = 16'h0000;
+    end else if (line_load) begin
+      line_next = pick_line;
+      line_lanes_next = pick_lanes;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line <= 25'd0;
       line_lanes <= 16'h0000;
-    end else if (accept) begin
-      line_lanes <= 16'h0000;
-    end else if (line_load) begin
-      line <= pick_line;
-      line_lanes <= pick_lanes;
+    end else begin
+      line <= line_next;
+      line_lanes <= line_lanes_next;
     end
   end
 
   // Sequencer
+  (* keep *) seq_state_t state_next;
+  (* keep *) logic [15:0] remaining_next;
+  (* keep *) logic [5:0] wait_entry_next;
+  (* keep *) logic [15:0] store_left_next;
+  (* keep *) logic issued_next;
+
+  always_comb begin
+    state_next = state;
+    remaining_next = remaining;
+    wait_entry_next = wait_entry;
+    store_left_next = store_left;
+    issued_next = issued;
+    if (load_access || load_token) begin
+      issued_next = 1'b1;
+    end
+    case (state)
+      Q_FIRST: begin
+        if (request_error || request_empty) begin
+          if (att_free) begin
+            state_next = Q_IDLE;
+          end else begin
+            state_next = Q_TOKEN;
+          end
+        end else if (!is_global) begin
+          if (att_free) begin
+            remaining_next = served_left;
+            state_next = served_left == 16'h0000 ? Q_IDLE : Q_SHARED;
+          end else begin
+            state_next = Q_SHARED;
+          end
+        end else begin
+          state_next = Q_LOOK;
+        end
+      end
+      Q_SHARED: begin
+        if (att_free) begin
+          remaining_next = served_left;
+          if (served_left == 16'h0000) begin
+            state_next = Q_IDLE;
+          end
+        end
+      end
+      Q_LOOK: begin
+        if (!cache_hold) begin
+          if (lookup_valid) begin
+            if (att_free) begin
+              remaining_next = served_left;
+              if (served_left == 16'h0000) begin
+                if (is_store) begin
+                  state_next = Q_STORE;
+                  store_left_next = head_mask;
+                end else begin
+                  state_next = Q_IDLE;
+                end
+              end
+            end
+          end else if (lookup_pending) begin
+            wait_entry_next = lookup_entry;
+            state_next = Q_WAIT;
+          end else if (is_store) begin
+            remaining_next = served_left;
+            if (served_left == 16'h0000) begin
+              state_next = Q_STORE;
+              store_left_next = head_mask;
+            end
+          end else begin
+            state_next = Q_MISS;
+          end
+        end
+      end
+      Q_MISS: begin
+        if (miss_allocate) begin
+          wait_entry_next = victim_entry;
+          state_next = Q_WAIT;
+        end
+      end
+      Q_WAIT: begin
+        if (!tag_pending[wait_entry[ENTRY_BITS-1:0]]) begin
+          state_next = Q_LOOK;
+        end
+      end
+      Q_STORE: begin
+        if (store_left == 16'h0000) begin
+          state_next = Q_TOKEN;
+        end else if (l2_request_ready) begin
+          store_left_next = store_left & ~store_lowest;
+        end
+      end
+      Q_TOKEN: begin
+        if (att_free) begin
+          state_next = Q_IDLE;
+        end
+      end
+      default: begin
+        state_next = Q_IDLE;
+      end
+    endcase
+    if (accept) begin
+      state_next = Q_FIRST;
+      remaining_next = lsu_req_mask;
+      issued_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= Q_IDLE;
@@ -429,96 +576,11 @@ module ulm_lsu_seq #(
       store_left <= 16'h0000;
       issued <= 1'b0;
     end else begin
-      if (load_access || load_token) begin
-        issued <= 1'b1;
-      end
-      case (state)
-        Q_FIRST: begin
-          if (request_error || request_empty) begin
-            if (att_free) begin
-              state <= Q_IDLE;
-            end else begin
-              state <= Q_TOKEN;
-            end
-          end else if (!is_global) begin
-            if (att_free) begin
-              remaining <= served_left;
-              state <= served_left == 16'h0000 ? Q_IDLE : Q_SHARED;
-            end else begin
-              state <= Q_SHARED;
-            end
-          end else begin
-            state <= Q_LOOK;
-          end
-        end
-        Q_SHARED: begin
-          if (att_free) begin
-            remaining <= served_left;
-            if (served_left == 16'h0000) begin
-              state <= Q_IDLE;
-            end
-          end
-        end
-        Q_LOOK: begin
-          if (!cache_hold) begin
-            if (lookup_valid) begin
-              if (att_free) begin
-                remaining <= served_left;
-                if (served_left == 16'h0000) begin
-                  if (is_store) begin
-                    state <= Q_STORE;
-                    store_left <= head_mask;
-                  end else begin
-                    state <= Q_IDLE;
-                  end
-                end
-              end
-            end else if (lookup_pending) begin
-              wait_entry <= lookup_entry;
-              state <= Q_WAIT;
-            end else if (is_store) begin
-              remaining <= served_left;
-              if (served_left == 16'h0000) begin
-                state <= Q_STORE;
-                store_left <= head_mask;
-              end
-            end else begin
-              state <= Q_MISS;
-            end
-          end
-        end
-        Q_MISS: begin
-          if (miss_allocate) begin
-            wait_entry <= victim_entry;
-            state <= Q_WAIT;
-          end
-        end
-        Q_WAIT: begin
-          if (!tag_pending[wait_entry[ENTRY_BITS-1:0]]) begin
-            state <= Q_LOOK;
-          end
-        end
-        Q_STORE: begin
-          if (store_left == 16'h0000) begin
-            state <= Q_TOKEN;
-          end else if (l2_request_ready) begin
-            store_left <= store_left & ~store_lowest;
-          end
-        end
-        Q_TOKEN: begin
-          if (att_free) begin
-            state <= Q_IDLE;
-          end
-        end
-        default: begin
-          state <= Q_IDLE;
-        end
-      endcase
-      if (accept) begin
-        state <= Q_FIRST;
-        remaining <= lsu_req_mask;
-        issued <= 1'b0;
-      end
+      state <= state_next;
+      remaining <= remaining_next;
+      wait_entry <= wait_entry_next;
+      store_left <= store_left_next;
+      issued <= issued_next;
     end
   end
 
@@ -532,6 +594,44 @@ module ulm_lsu_seq #(
   logic [15:0]  att_lanes;
   logic [15:0][4:0] att_words;
 
+  (* keep *) logic att_valid_next;
+  (* keep *) logic att_write_next;
+  (* keep *) logic att_read_next;
+  (* keep *) logic att_global_next;
+  (* keep *) logic att_first_next;
+  (* keep *) logic att_last_next;
+  (* keep *) logic att_err_next;
+  (* keep *) logic att_epoch_next;
+  (* keep *) logic [15:0] att_banks_next;
+  (* keep *) logic [15:0] att_lanes_next;
+
+  always_comb begin
+    att_valid_next = att_valid;
+    att_write_next = att_write;
+    att_read_next = att_read;
+    att_global_next = att_global;
+    att_first_next = att_first;
+    att_last_next = att_last;
+    att_err_next = att_err;
+    att_epoch_next = att_epoch;
+    att_banks_next = att_banks;
+    att_lanes_next = att_lanes;
+    if (load_access || load_token) begin
+      att_valid_next = 1'b1;
+      att_write_next = load_access && is_store;
+      att_read_next = load_access && !is_store;
+      att_global_next = is_global;
+      att_first_next = !issued;
+      att_last_next = load_token || access_last;
+      att_err_next = load_token && request_error;
+      att_epoch_next = head_epoch;
+      att_banks_next = load_access ? access_banks : 16'h0000;
+      att_lanes_next = load_access ? served : 16'h0000;
+    end else if (att_grant) begin
+      att_valid_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       att_valid <= 1'b0;
@@ -544,19 +644,17 @@ module ulm_lsu_seq #(
       att_epoch <= 1'b0;
       att_banks <= 16'h0000;
       att_lanes <= 16'h0000;
-    end else if (load_access || load_token) begin
-      att_valid <= 1'b1;
-      att_write <= load_access && is_store;
-      att_read <= load_access && !is_store;
-      att_global <= is_global;
-      att_first <= !issued;
-      att_last <= load_token || access_last;
-      att_err <= load_token && request_error;
-      att_epoch <= head_epoch;
-      att_banks <= load_access ? access_banks : 16'h0000;
-      att_lanes <= load_access ? served : 16'h0000;
-    end else if (att_grant) begin
-      att_valid <= 1'b0;
+    end else begin
+      att_valid <= att_valid_next;
+      att_write <= att_write_next;
+      att_read <= att_read_next;
+      att_global <= att_global_next;
+      att_first <= att_first_next;
+      att_last <= att_last_next;
+      att_err <= att_err_next;
+      att_epoch <= att_epoch_next;
+      att_banks <= att_banks_next;
+      att_lanes <= att_lanes_next;
     end
   end
 
@@ -615,6 +713,24 @@ module ulm_lsu_seq #(
   logic [5:0]   ret_tag;
   logic [15:0]  ret_lanes;
 
+  (* keep *) logic mem_valid_next;
+  (* keep *) logic ret_valid_next;
+  (* keep *) logic lsu_resp_valid_next;
+  (* keep *) logic [5:0] lsu_resp_tag_next;
+  (* keep *) logic lsu_resp_err_next;
+
+  always_comb begin
+    lsu_resp_tag_next = lsu_resp_tag;
+    lsu_resp_err_next = lsu_resp_err;
+    mem_valid_next = att_valid && att_grant;
+    ret_valid_next = mem_valid;
+    lsu_resp_valid_next = ret_valid && ret_last;
+    if (ret_valid && ret_last) begin
+      lsu_resp_tag_next = ret_tag;
+      lsu_resp_err_next = ret_err;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_valid <= 1'b0;
@@ -623,13 +739,11 @@ module ulm_lsu_seq #(
       lsu_resp_tag <= 6'd0;
       lsu_resp_err <= 1'b0;
     end else begin
-      mem_valid <= att_valid && att_grant;
-      ret_valid <= mem_valid;
-      lsu_resp_valid <= ret_valid && ret_last;
-      if (ret_valid && ret_last) begin
-        lsu_resp_tag <= ret_tag;
-        lsu_resp_err <= ret_err;
-      end
+      mem_valid <= mem_valid_next;
+      ret_valid <= ret_valid_next;
+      lsu_resp_valid <= lsu_resp_valid_next;
+      lsu_resp_tag <= lsu_resp_tag_next;
+      lsu_resp_err <= lsu_resp_err_next;
     end
   end
 

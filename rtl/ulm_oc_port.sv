@@ -168,7 +168,10 @@ module ulm_oc_port (
   logic       port_stalls;
   logic       ready_if_accept;
   logic       ready_if_idle;
-  logic       ready_next;
+
+  // Next states are kept as nets, so synthesis applies rst_n after them and cannot fold it
+  // into their logic. rst_n arrives 470 ps into the cycle and must pass only the reset gate.
+  (* keep *) logic       ready_next;
 
   always_comb begin
     if (advance) begin
@@ -187,6 +190,40 @@ module ulm_oc_port (
   assign ready_next = accept ? (ready_if_accept && !port_stalls) : ready_if_idle;
 
   // P0 control
+  (* keep *) logic in_rd0_valid_next;
+  (* keep *) logic in_rd1_valid_next;
+  (* keep *) logic in_wr_valid_next;
+  (* keep *) logic in_same_half_next;
+  (* keep *) logic in_after_rd0_next;
+  (* keep *) logic in_after_rd1_next;
+  (* keep *) logic [2:0] in_slot_ok_next;
+  (* keep *) logic in_epoch_next;
+
+  always_comb begin
+    in_rd0_valid_next = in_rd0_valid;
+    in_rd1_valid_next = in_rd1_valid;
+    in_wr_valid_next = in_wr_valid;
+    in_same_half_next = in_same_half;
+    in_after_rd0_next = in_after_rd0;
+    in_after_rd1_next = in_after_rd1;
+    in_slot_ok_next = in_slot_ok;
+    in_epoch_next = in_epoch;
+    if (accept) begin
+      in_rd0_valid_next = oc_rd0_valid;
+      in_rd1_valid_next = oc_rd1_valid;
+      in_wr_valid_next = oc_wr_valid;
+      in_same_half_next = port_same_half;
+      in_after_rd0_next = port_after_rd0;
+      in_after_rd1_next = port_after_rd1;
+      in_slot_ok_next = {slot_allocated[oc_wr_wg], slot_allocated[oc_rd1_wg], slot_allocated[oc_rd0_wg]};
+      in_epoch_next = epoch;
+    end else if (advance) begin
+      in_rd0_valid_next = 1'b0;
+      in_rd1_valid_next = 1'b0;
+      in_wr_valid_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
@@ -200,20 +237,14 @@ module ulm_oc_port (
       in_epoch <= 1'b0;
     end else begin
       ready <= ready_next;
-      if (accept) begin
-        in_rd0_valid <= oc_rd0_valid;
-        in_rd1_valid <= oc_rd1_valid;
-        in_wr_valid <= oc_wr_valid;
-        in_same_half <= port_same_half;
-        in_after_rd0 <= port_after_rd0;
-        in_after_rd1 <= port_after_rd1;
-        in_slot_ok <= {slot_allocated[oc_wr_wg], slot_allocated[oc_rd1_wg], slot_allocated[oc_rd0_wg]};
-        in_epoch <= epoch;
-      end else if (advance) begin
-        in_rd0_valid <= 1'b0;
-        in_rd1_valid <= 1'b0;
-        in_wr_valid <= 1'b0;
-      end
+      in_rd0_valid <= in_rd0_valid_next;
+      in_rd1_valid <= in_rd1_valid_next;
+      in_wr_valid <= in_wr_valid_next;
+      in_same_half <= in_same_half_next;
+      in_after_rd0 <= in_after_rd0_next;
+      in_after_rd1 <= in_after_rd1_next;
+      in_slot_ok <= in_slot_ok_next;
+      in_epoch <= in_epoch_next;
     end
   end
 
@@ -275,6 +306,39 @@ module ulm_oc_port (
   assign check_offset = {in_wr_reg[7:1], in_rd1_reg[7:1], in_rd0_reg[7:1]};
 
   // P1 control
+  (* keep *) logic map_pend0_next;
+  (* keep *) logic map_pend1_next;
+  (* keep *) logic map_pendw_next;
+  (* keep *) logic map_in_range0_next;
+  (* keep *) logic map_in_range1_next;
+  (* keep *) logic map_in_rangew_next;
+  (* keep *) logic map_same_half_next;
+  (* keep *) logic map_after_rd0_next;
+  (* keep *) logic map_after_rd1_next;
+  (* keep *) logic map_epoch_next;
+
+  always_comb begin
+    map_in_range0_next = map_in_range0;
+    map_in_range1_next = map_in_range1;
+    map_in_rangew_next = map_in_rangew;
+    map_same_half_next = map_same_half;
+    map_after_rd0_next = map_after_rd0;
+    map_after_rd1_next = map_after_rd1;
+    map_epoch_next = map_epoch;
+    map_pend0_next = pend0_next;
+    map_pend1_next = pend1_next;
+    map_pendw_next = pendw_next;
+    if (advance) begin
+      map_in_range0_next = in_slot_ok[0] && check_fits[0];
+      map_in_range1_next = in_slot_ok[1] && check_fits[1];
+      map_in_rangew_next = in_slot_ok[2] && check_fits[2];
+      map_same_half_next = in_same_half;
+      map_after_rd0_next = in_after_rd0;
+      map_after_rd1_next = in_after_rd1;
+      map_epoch_next = in_epoch;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       map_pend0 <= 1'b0;
@@ -288,18 +352,16 @@ module ulm_oc_port (
       map_after_rd1 <= 1'b0;
       map_epoch <= 1'b0;
     end else begin
-      map_pend0 <= pend0_next;
-      map_pend1 <= pend1_next;
-      map_pendw <= pendw_next;
-      if (advance) begin
-        map_in_range0 <= in_slot_ok[0] && check_fits[0];
-        map_in_range1 <= in_slot_ok[1] && check_fits[1];
-        map_in_rangew <= in_slot_ok[2] && check_fits[2];
-        map_same_half <= in_same_half;
-        map_after_rd0 <= in_after_rd0;
-        map_after_rd1 <= in_after_rd1;
-        map_epoch <= in_epoch;
-      end
+      map_pend0 <= map_pend0_next;
+      map_pend1 <= map_pend1_next;
+      map_pendw <= map_pendw_next;
+      map_in_range0 <= map_in_range0_next;
+      map_in_range1 <= map_in_range1_next;
+      map_in_rangew <= map_in_rangew_next;
+      map_same_half <= map_same_half_next;
+      map_after_rd0 <= map_after_rd0_next;
+      map_after_rd1 <= map_after_rd1_next;
+      map_epoch <= map_epoch_next;
     end
   end
 
@@ -361,6 +423,20 @@ module ulm_oc_port (
   logic [5:0] ret_tag0;
   logic [5:0] ret_tag1;
 
+  (* keep *) logic mem_valid0_next;
+  (* keep *) logic mem_valid1_next;
+  (* keep *) logic ret_valid0_next;
+  (* keep *) logic ret_valid1_next;
+  (* keep *) logic oc_rdata0_valid_next;
+  (* keep *) logic oc_rdata1_valid_next;
+
+  assign mem_valid0_next = rd0_go;
+  assign mem_valid1_next = rd1_go;
+  assign ret_valid0_next = mem_valid0;
+  assign ret_valid1_next = mem_valid1;
+  assign oc_rdata0_valid_next = ret_valid0;
+  assign oc_rdata1_valid_next = ret_valid1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_valid0 <= 1'b0;
@@ -370,12 +446,12 @@ module ulm_oc_port (
       oc_rdata0_valid <= 1'b0;
       oc_rdata1_valid <= 1'b0;
     end else begin
-      mem_valid0 <= rd0_go;
-      mem_valid1 <= rd1_go;
-      ret_valid0 <= mem_valid0;
-      ret_valid1 <= mem_valid1;
-      oc_rdata0_valid <= ret_valid0;
-      oc_rdata1_valid <= ret_valid1;
+      mem_valid0 <= mem_valid0_next;
+      mem_valid1 <= mem_valid1_next;
+      ret_valid0 <= ret_valid0_next;
+      ret_valid1 <= ret_valid1_next;
+      oc_rdata0_valid <= oc_rdata0_valid_next;
+      oc_rdata1_valid <= oc_rdata1_valid_next;
     end
   end
 
@@ -427,6 +503,26 @@ module ulm_oc_port (
     oc_rdata1_data <= ret_rd1_data;
   end
 
+  (* keep *) logic [5:0] oc_rdata0_tag_next;
+  (* keep *) logic oc_rdata0_err_next;
+  (* keep *) logic [5:0] oc_rdata1_tag_next;
+  (* keep *) logic oc_rdata1_err_next;
+
+  always_comb begin
+    oc_rdata0_tag_next = oc_rdata0_tag;
+    oc_rdata0_err_next = oc_rdata0_err;
+    oc_rdata1_tag_next = oc_rdata1_tag;
+    oc_rdata1_err_next = oc_rdata1_err;
+    if (ret_valid0) begin
+      oc_rdata0_tag_next = ret_tag0;
+      oc_rdata0_err_next = ret_err0;
+    end
+    if (ret_valid1) begin
+      oc_rdata1_tag_next = ret_tag1;
+      oc_rdata1_err_next = ret_err1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oc_rdata0_tag <= 6'd0;
@@ -434,14 +530,10 @@ module ulm_oc_port (
       oc_rdata1_tag <= 6'd0;
       oc_rdata1_err <= 1'b0;
     end else begin
-      if (ret_valid0) begin
-        oc_rdata0_tag <= ret_tag0;
-        oc_rdata0_err <= ret_err0;
-      end
-      if (ret_valid1) begin
-        oc_rdata1_tag <= ret_tag1;
-        oc_rdata1_err <= ret_err1;
-      end
+      oc_rdata0_tag <= oc_rdata0_tag_next;
+      oc_rdata0_err <= oc_rdata0_err_next;
+      oc_rdata1_tag <= oc_rdata1_tag_next;
+      oc_rdata1_err <= oc_rdata1_err_next;
     end
   end
 

@@ -19,6 +19,7 @@ module ulm_req_xbar (
   input  logic [15:0]          write_fill,
   input  logic [15:0]          write_lsu,
   input  logic [15:0]          write_copy,
+  input  logic [15:0]          merge_copy,
   input  logic                 write_clear,
   input  logic [6:0]           wr_row,
   input  logic [15:0]          wr_lanes,
@@ -47,8 +48,9 @@ module ulm_req_xbar (
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
     localparam int PAIR = bank % 8;
 
-    // Read side
-    logic       read_any;
+    // Read side. Both enables are kept as nets so that rst_n meets their flops at the
+    // reset gate.
+    (* keep *) logic read_any;
     logic [6:0] read_row;
 
     assign read_any = read_rd0[bank] | read_rd1[bank] | read_lsu[bank] | read_copy;
@@ -92,10 +94,22 @@ module ulm_req_xbar (
     end
 
     // Write side
-    logic        write_any;
+    (* keep *) logic write_any;
     logic [6:0]  write_row;
     logic [1:0]  write_halves;
     logic [63:0] write_data;
+    logic [6:0]  write_row_q;
+    logic [1:0]  write_halves_q;
+    logic [63:0] write_data_q;
+
+    // Copy data, with the halves of a write to the source row that is still held in the
+    // request register laid over the row as the macro read it
+    logic [63:0] merge_mask;
+    logic [63:0] copy_data;
+
+    assign merge_mask = {{32{merge_copy[bank] & write_halves_q[1]}},
+                         {32{merge_copy[bank] & write_halves_q[0]}}};
+    assign copy_data = (bank_read_data[bank] & ~merge_mask) | (write_data_q & merge_mask);
 
     assign write_any = write_reg[bank] | write_fill[bank] | write_lsu[bank] | write_copy[bank] | write_clear;
 
@@ -113,7 +127,7 @@ module ulm_req_xbar (
       write_data = ({64{write_reg[bank]}} & wr_data[64 * PAIR +: 64])
                  | ({64{write_fill[bank]}} & {2{fill_data[32 * PAIR +: 32]}})
                  | {lsu_high, lsu_low}
-                 | ({64{write_copy[bank]}} & bank_read_data[bank]);
+                 | ({64{write_copy[bank]}} & copy_data);
     end
 
     always_ff @(posedge clk) begin
@@ -134,10 +148,6 @@ module ulm_req_xbar (
       .enable    (write_any),
       .gated_clk (write_clk)
     );
-
-    logic [6:0]  write_row_q;
-    logic [1:0]  write_halves_q;
-    logic [63:0] write_data_q;
 
     always_ff @(posedge write_clk) begin
       write_row_q <= write_row;

@@ -40,13 +40,21 @@ module ulm_tags #(
 
   assign free_rows = 8'd128 - {1'b0, top};
 
+  // Next states are kept as nets, so synthesis applies rst_n after them and cannot fold it
+  // into their logic. rst_n arrives 470 ps into the cycle and must pass only the reset gate.
+  (* keep *) logic [TAG_ENTRIES-1:0] active_next;
+
+  always_comb begin
+    for (int entry = 0; entry < TAG_ENTRIES; entry++) begin
+      active_next[entry] = 8'(entry) < {1'b0, limit} && 8'(entry) < free_rows;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= '0;
     end else begin
-      for (int entry = 0; entry < TAG_ENTRIES; entry++) begin
-        active[entry] <= 8'(entry) < {1'b0, limit} && 8'(entry) < free_rows;
-      end
+      active <= active_next;
     end
   end
 
@@ -110,17 +118,52 @@ module ulm_tags #(
     end
   end
 
+  (* keep *) logic victim_valid_next;
+  (* keep *) logic [5:0] victim_entry_next;
+
+  assign victim_valid_next = candidate != '0 && !miss_allocate;
+  assign victim_entry_next = choice;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim_valid <= 1'b0;
       victim_entry <= 6'd0;
     end else begin
-      victim_valid <= candidate != '0 && !miss_allocate;
-      victim_entry <= choice;
+      victim_valid <= victim_valid_next;
+      victim_entry <= victim_entry_next;
     end
   end
 
   // Line states
+  (* keep *) logic [TAG_ENTRIES-1:0] valid_next;
+  (* keep *) logic [TAG_ENTRIES-1:0] pending_next;
+  (* keep *) logic [TAG_ENTRIES-1:0] drop_next;
+  (* keep *) logic [TAG_ENTRIES-1:0] after_last_next;
+
+  always_comb begin
+    valid_next = valid;
+    pending_next = pending;
+    drop_next = drop;
+    after_last_next = after_last;
+    for (int entry = 0; entry < TAG_ENTRIES; entry++) begin
+      if (miss_allocate && victim_entry == 6'(entry)) begin
+        valid_next[entry] = 1'b0;
+        pending_next[entry] = 1'b1;
+        drop_next[entry] = invalidate;
+      end else if (fill_done && fill_entry == 6'(entry)) begin
+        valid_next[entry] = active[entry] && !drop[entry] && !invalidate;
+        pending_next[entry] = 1'b0;
+        drop_next[entry] = 1'b0;
+      end else begin
+        valid_next[entry] = valid[entry] && active[entry] && !invalidate;
+        drop_next[entry] = drop[entry] || (pending[entry] && (invalidate || !active[entry]));
+      end
+    end
+    if (miss_allocate) begin
+      after_last_next = {TAG_ENTRIES{1'b1}} << (victim_entry + 6'd1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
@@ -128,23 +171,10 @@ module ulm_tags #(
       drop <= '0;
       after_last <= '1;
     end else begin
-      for (int entry = 0; entry < TAG_ENTRIES; entry++) begin
-        if (miss_allocate && victim_entry == 6'(entry)) begin
-          valid[entry] <= 1'b0;
-          pending[entry] <= 1'b1;
-          drop[entry] <= invalidate;
-        end else if (fill_done && fill_entry == 6'(entry)) begin
-          valid[entry] <= active[entry] && !drop[entry] && !invalidate;
-          pending[entry] <= 1'b0;
-          drop[entry] <= 1'b0;
-        end else begin
-          valid[entry] <= valid[entry] && active[entry] && !invalidate;
-          drop[entry] <= drop[entry] || (pending[entry] && (invalidate || !active[entry]));
-        end
-      end
-      if (miss_allocate) begin
-        after_last <= {TAG_ENTRIES{1'b1}} << (victim_entry + 6'd1);
-      end
+      valid <= valid_next;
+      pending <= pending_next;
+      drop <= drop_next;
+      after_last <= after_last_next;
     end
   end
 
