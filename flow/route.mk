@@ -11,5 +11,9 @@ export ULM_SKEW_TARGET = 70
 export ULM_SKEW_TRIM_CELL = BUFx4f_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 10
 
+# Setup repair after the tree and at global route stops once the worst path
+# is mended and 30% of the violating endpoints have been worked.
+export TNS_END_PERCENT = 30
+
 # routing
 export SKIP_REPORT_METRICS = 1
