@@ -36,7 +36,9 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=review_pool",
-      "+test=review_link"
+      "+test=review_link",
+      "+test=model_pipeline",
+      "+test=model_cache"
     ]
   },
   "spec": "doc/spec.rst",

@@ -14,7 +14,10 @@ the last result. The bench results are from ``signoff run --only
 design,bench,coverage,mutants`` on commit 4a32128, in which all ten bench
 runs pass. The model results are from the last ``make model``, in which
 both models pass with F1 to F5 applied and every restored rule fails as
-expected. Rows F1 to F5 are the findings of the models themselves.
+expected. Rows F1 to F5 are the findings of the models themselves. Their
+bench results, and those of the surviving mutants below, are from
+``signoff run --only lock,design,bench`` on the RTL of commit 3ae8689 with
+the twelve runs of the current testbench.
 
 .. list-table::
    :header-rows: 1
@@ -204,9 +207,10 @@ expected. Rows F1 to F5 are the findings of the models themselves.
      - serious
      - ``ready`` counts the cycles that older entries still need for their
        own conflicts.
-     - ``make model`` (``READY_COUNTS_OWN_CYCLES``). No directed bench test
-       yet
-     - in the RTL (``ulm_oc_port``), model passes
+     - ``make model`` (``READY_COUNTS_OWN_CYCLES``), ``test=model_pipeline``
+       (``model_ready_own_cycles``)
+     - in the RTL (``ulm_oc_port``), model passes. The bench test passes on
+       3ae8689, without a forced copy next to the late read
    * - F2
      - A forced copy read of row X meets an unforced LSU store to row X in
        the same cycle, the same-row rule refuses the copy and the forced
@@ -214,9 +218,10 @@ expected. Rows F1 to F5 are the findings of the models themselves.
      - serious
      - Writes to the moving segment wait in the cycle of a forced copy
        read.
-     - ``make model`` (``FORCED_COPY_HOLDS_ROW``). No directed bench test
-       yet
-     - in the RTL (``ulm_arbiter``, whole segment), model passes
+     - ``make model`` (``FORCED_COPY_HOLDS_ROW``), ``test=model_pipeline``
+       (``model_forced_copy_store``)
+     - in the RTL (``ulm_arbiter``, whole segment), model passes. The bench
+       test fails on 3ae8689 through F3
    * - F3
      - A write to row X every eight cycles, granted in c+1 of each forced
        copy, cancels every attempt, so compaction and an allocation waiting
@@ -224,12 +229,11 @@ expected. Rows F1 to F5 are the findings of the models themselves.
      - serious
      - No cancel. The write granted in c+1 is merged into the copy's write
        data in c+2.
-     - ``make model`` (``MERGE_WRITE_INTO_COPY``). No directed bench test
-       yet
+     - ``make model`` (``MERGE_WRITE_INTO_COPY``), ``test=model_pipeline``
+       (``model_forced_copy_store``, ``model_copy_write_c1``)
      - in the RTL (``ulm_arbiter``, ``ulm_req_xbar``), model passes.
-       ``test=compaction``, ``test=review_pool`` and ``test=random +seed=1``
-       reach the merge and pass, but none repeats the write at the phase
-       that starved the copy
+       ``model_forced_copy_store`` failed before the merge, in two of its 16
+       shifts, with the allocate still waiting after 200 cycles
    * - F4
      - An allocation checks its row for a pending fill while a miss picks
        that entry on the same edge with the old active count, and the fill
@@ -237,10 +241,11 @@ expected. Rows F1 to F5 are the findings of the models themselves.
      - serious
      - No miss may pick a taken entry once the allocation is taken up, and
        pending fills are checked from the next cycle on.
-     - ``make model`` (``SHRINK_LOWERS_FIRST``). No directed bench test yet
+     - ``make model`` (``SHRINK_LOWERS_FIRST``), ``test=model_cache``
+       (``model_alloc_victim_race``)
      - closed in the RTL by a cache hold that stops all misses before the
        check (``ulm_alloc``), not by the model's lowered count. The model
-       has not been run with the hold
+       has not been run with the hold. The bench test passes on 3ae8689
    * - F5
      - An invalidate that completes only when no entry is valid waits for
        ever once a load refills a line after the clear and the LSU goes
@@ -248,26 +253,50 @@ expected. Rows F1 to F5 are the findings of the models themselves.
      - serious
      - The invalidate completes in the cycle after its clear, and a fill
        finishing on that edge is cleared too.
-     - ``make model`` (``INVALIDATE_COMPLETES_AT_ONCE``). No directed bench
-       test yet
-     - in the RTL (``ulm_alloc``, ``ulm_tags``), model passes
+     - ``make model`` (``INVALIDATE_COMPLETES_AT_ONCE``), ``test=model_cache``
+       (``model_invalidate_refill``)
+     - in the RTL (``ulm_alloc``, ``ulm_tags``), model passes. The bench test
+       passes on 3ae8689
 
-The counterexamples of F1 to F5 are described as bench tests on the model
-page, and the testbench does not contain them yet.
+The counterexamples of F1 to F5 are directed tests of the testbench in
+``test=model_pipeline`` and ``test=model_cache``. The model page describes
+them, with the details the testbench had to settle and their results on the
+RTL of commit 3ae8689.
 
 The specification also sets rules that no finding above covers. The
 bench passes with each of them, but that shows less than it seems.
 
 - A release completes after the accesses accepted up to its cycle have been
-  granted. ``test=review_pool`` sends releases into streams of accesses, yet
-  the mutant that stops a release from waiting for register accesses
-  (``u_oc_port.old_epoch_busy`` stuck at 0) survives, so the test does not
-  catch that fault.
-- Every copy read counts against the one-in-eight allowance. The mutant that
-  also charges the cooldown on forced copies survives. The pipeline model
-  passes with and without the copy's share of the allowance.
-- The LSU store's yield to the register pipe and the fill path: the mutant
-  ``u_arbiter.lsu_writes_ask`` stuck at 1 survives.
+  granted. The grant of the last such access is then at least a cycle old,
+  and its read data or LSU response leaves three cycles after the grant, so
+  the testbench now fails any of them that comes more than two cycles after
+  the release's completion. ``test=review_pool`` also accepts a release in
+  the same cycle as an entry of its slot that needs three cycles in P2 (a
+  same-half pair and a write of the register of port 1). With
+  ``u_oc_port.old_epoch_busy`` stuck at 0 the release completes three
+  cycles after acceptance, before the read of port 1 is granted, and the
+  run fails.
+- New segments are cleared one row per cycle when nothing else writes.
+  ``u_arbiter.lsu_writes_ask`` only gates the clear writes and the copy's
+  priority read, and stuck at 1 it leaves the clear writes to forced grants,
+  about one row in eight cycles. ``test=compaction`` now times an
+  allocation of 8 rows and one of 40 rows in an idle block and needs the
+  second to take 32 cycles more, within one. The mutant makes it 256 more.
+- Every copy read counts against the one-in-eight allowance. The mutant
+  that drops ``!force_copy`` from the cooldown charges a forced copy twice,
+  once when it is planned and again when it is granted, so the next forced
+  grant comes nine cycles after a forced copy instead of eight. That is
+  the spacing a copy won on priority already leaves. The change is visible
+  at the ports (``test=review_pool`` ends 47 cycles later), but it breaks no
+  rule of the specification. It only lowers the rate of forced grants, so
+  the one-in-eight allowance and the seven-cycle read hold, and the
+  specification gives a forced grant's timing only as an earliest cycle.
+  The one bound it can touch is the 28-cycle wait of a starving requester,
+  by one cycle for a forced copy ahead of it in the rotation. The bench
+  cannot see the cycle in which a requester starts to lose, and the open
+  point below weighs more on that bound. We therefore count this mutant as
+  equivalent under the specification and answer it with no test, because
+  a test that kills it would pin the arbiter's schedule to the cycle.
 - A copy read that was not forced is granted only when no requester is
   waiting for a forced grant. The RTL checks only that no forced grant is
   planned or active, so a copy that wins on priority can still take the
@@ -285,6 +314,16 @@ bench passes with each of them, but that shows less than it seems.
 
 In the same sign-off run, coverage reached 99.2% of lines and 99.0% of
 branches. The mutation run caught 29 of 30 mutants and 18 of 20 control-logic
-mutants, which leaves the three survivors above, each still to be answered
-with a better test. The mutants were made from the RTL as it stood at that
-run, which is not recorded as a commit.
+mutants, which leaves the three survivors above. The mutants were made from
+the RTL as it stood at that run, which is not recorded as a commit.
+
+On the RTL of commit 3ae8689 with the current testbench, ``signoff run
+--only mutants`` stops with an error, because it needs every run to pass
+with no mutant on and ``test=model_pipeline`` fails through F3. On a copy of
+the tree whose run list leaves out that one run, it caught 30 of 30 mutants
+and 19 of 20 control-logic mutants (one more was proved equivalent and
+replaced). The only survivor is the cooldown mutant argued above. The two
+other survivors were also checked one at a time on copies of the RTL with
+the mutation applied: ``test=review_pool`` fails with
+``u_oc_port.old_epoch_busy`` stuck at 0 and ``test=compaction`` with
+``u_arbiter.lsu_writes_ask`` stuck at 1.

@@ -307,15 +307,20 @@ rule restored                  what the model finds                             
 Bench tests
 -----------
 
-Each counterexample becomes a directed test of the testbench. The
-testbench does not contain them yet. The pipeline tests use one layout:
-after reset, slot 0 gets one register row and no shared rows, and slot 1
-gets one register row (registers r0 and r1) and one shared row. Cycle 0 is
-the cycle in which the release of slot 0 is accepted, which starts the
-compaction of slot 1's two rows. The specification does not fix the delay
-from the release to the first copy request, so each pipeline test is run 16
-times with its stimulus shifted by 0 to 15 cycles against cycle 0. Every
-test checks all read data against the reference model.
+Each counterexample is a directed test of the testbench. The three
+pipeline tests run in ``test=model_pipeline`` and the two cache tests in
+``test=model_cache``. Each test prints one line with its name and ``PASS``
+or ``FAIL``, and a failure names the first failing case with its cycle and
+values. The pipeline tests use one layout: after reset, slot 0 gets one
+register row and no shared rows, and slot 1 gets one register row
+(registers r0 and r1) and one shared row. Cycle 0 is the cycle in which the
+release of slot 0 is accepted, which starts the compaction of slot 1's two
+rows. The specification does not fix the delay from the release to the
+first copy request, so each pipeline test is run 16 times with its stimulus
+shifted by 0 to 15 cycles against cycle 0. Every test checks all read data
+against the reference model. Slot 1 is written with random data before
+cycle 0, and each pipeline case reads all of it back once the move is
+over.
 
 ``model_ready_own_cycles`` (F1). Entry A (``oc_rd0`` r0, ``oc_rd1`` r0,
 ``oc_wr`` r0) in cycle 1, entry B, the same, in the first cycle from 3 on
@@ -361,6 +366,60 @@ cycles -2 to 2 in turn. The L2 model answers with its shortest latency, and
 nothing else follows. The invalidate's completion must arrive within ten
 cycles, and a later load of the line must return the data that L2 holds
 then.
+
+The descriptions leave some details open, and the testbench settles them
+as follows.
+
+- The dispatcher takes one packet at a time, so an allocate presented in
+  cycle 1 is accepted only after the release has completed. Its bound of 200
+  cycles counts from cycle 1. The new slot is slot 2 with one register row
+  and one shared row.
+- In ``model_copy_write_c1`` the entries are not accepted in every cycle,
+  because ``ready`` drops for the forced copies and for the write's own wait
+  behind the read of r0. A write on every eighth entry then drifts against
+  the copy's attempts, which come every eight cycles. The test therefore
+  sweeps the write's place twice, once on every eighth entry as described
+  and once on the entry accepted at a fixed place in every eight cycles, 256
+  cases in all.
+- In ``model_alloc_victim_race`` the new slot is slot 3. L2 sends line B's
+  fill 30 cycles after its miss, so when the allocate completes first,
+  registers 252 and 253 are written before the fill lands.
+- In ``model_invalidate_refill`` L2 changes the line in cycle 0. No miss
+  has reached L2 by then, so every load must return the new contents, and a
+  line filled from data that L2 read before the invalidate would show up as
+  stale data in the later load.
+
+In the RTL the first copy request comes about 20 cycles after the release
+is accepted (the release's own wait and a scan of all 16 segments), where
+the model reads in cycle 1. The shifts of 0 to 15 cycles still cover every
+phase of the eight-cycle window, but in ``model_ready_own_cycles`` entry C
+meets no forced copy, so that test checks ``ready`` and C's latency alone.
+
+On the RTL of commit 3ae8689 the five tests give the following.
+
+======================== ================ ==================================================
+test                     run              result
+======================== ================ ==================================================
+model_ready_own_cycles   model_pipeline   pass, C returns 5 cycles after acceptance in
+                                          every shift
+model_forced_copy_store  model_pipeline   fail in shifts 2 and 10, where the allocate has
+                                          not completed after 200 cycles (F3). The other
+                                          shifts complete within 69 cycles
+model_copy_write_c1      model_pipeline   pass, every case completes within 87 cycles
+model_alloc_victim_race  model_cache      pass
+model_invalidate_refill  model_cache      pass, completion 2 cycles after acceptance
+======================== ================ ==================================================
+
+The failure of ``model_forced_copy_store`` is F3 in the form the RTL takes.
+A diagnostic trace of shift 2 (a copy of the RTL with a print in the
+arbiter) shows the copy of the shared row granted on priority in cycle c
+and the store accepted in c-1 granted in c+1, which cancels the copy. A
+copy read takes the allowance even when it is cancelled, so the next
+attempt comes eight cycles later and meets the next store at the same
+phase. In ``model_copy_write_c1`` the same trace shows a forced copy
+cancelled by the register write once, but the next attempt eight cycles
+later finds no write in c+1 and completes, so that test does not show F3 on
+this RTL.
 
 The restored rules map onto tests that the design review table already
 names: an LSU store and a register write in the copy's c+2 (R1), a

@@ -167,6 +167,7 @@ module ulm_tb;
     int group;
     bit [2:0] wg;
     bit [7:0] register_index;
+    longint due;
   } read_expect_t;
 
   typedef struct {
@@ -258,12 +259,34 @@ module ulm_tb;
   int count_resets = 0;
   int requests_at_reset = 0;
   int last_miss_entry = -1;
+  int error_limit = 10;
+
+  // acceptance and completion records for the directed tests
+  longint last_reg_accept = -1;
+  longint last_lsu_accept = -1;
+  longint last_disp_accept = -1;
+  longint last_disp_done = -1;
+  int read_latency0[longint];
+  int read_latency1[longint];
+
+  // directed test in progress and its first failure
+  string case_test = "";
+  string case_label = "";
+  string case_failure = "";
+  int case_errors = 0;
+
+  // place in every eight cycles at which a write of r0 of slot 1 joins the
+  // entry being accepted, -1 for none
+  int write_place = -1;
+  longint write_origin = 0;
 
   // reporting
 
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (case_test != "" && case_failure == "")
+      case_failure = $sformatf("%s, cycle %0d: %s", case_label, cycle, message);
   endfunction
 
   function automatic void note(string message);
@@ -378,7 +401,7 @@ module ulm_tb;
         fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_cycles));
         finish_run();
       end
-      if (errors >= 10)
+      if (errors >= error_limit)
         finish_run();
     end
   end
@@ -388,6 +411,9 @@ module ulm_tb;
     lsu_request_t q;
 
     reg_offered = reg_q.size() > 0 && cycle >= reg_q[0].not_before;
+    if (reg_offered && write_place >= 0 && ready_early[4] === 1'b1 && !reg_q[0].wr_valid &&
+        ((cycle - write_origin) % 8 + 8) % 8 == write_place)
+      reg_q[0] = with_write(reg_q[0], 1, 0, 16'hffff, random.row());
     if (reg_offered) begin
       b = reg_q[0];
       oc_rd0_valid = b.rd0_valid;
@@ -593,6 +619,7 @@ module ulm_tb;
     bit conflict;
 
     b = reg_q.pop_front();
+    last_reg_accept = cycle;
     conflict = b.rd0_valid && b.rd1_valid && (b.rd0_reg[0] == b.rd1_reg[0]);
     if (reset_age == 0)
       accept_age_reg = 0;
@@ -603,14 +630,14 @@ module ulm_tb;
 
     if (b.rd0_valid) begin
       e = '{tag: b.rd0_tag, err: 0, data: '0, accept_cycle: cycle, bounded: !conflict, group: b.group,
-            wg: b.rd0_wg, register_index: b.rd0_reg};
+            wg: b.rd0_wg, register_index: b.rd0_reg, due: 0};
       reference.register_read(b.rd0_wg, b.rd0_reg, e.err, e.data);
       rd_exp0.push_back(e);
       count_reads++;
     end
     if (b.rd1_valid) begin
       e = '{tag: b.rd1_tag, err: 0, data: '0, accept_cycle: cycle, bounded: !conflict, group: b.group,
-            wg: b.rd1_wg, register_index: b.rd1_reg};
+            wg: b.rd1_wg, register_index: b.rd1_reg, due: 0};
       reference.register_read(b.rd1_wg, b.rd1_reg, e.err, e.data);
       rd_exp1.push_back(e);
       count_reads++;
@@ -628,6 +655,7 @@ module ulm_tb;
     bit known;
 
     q = lsu_q.pop_front();
+    last_lsu_accept = cycle;
     if (reset_age == 0)
       accept_age_lsu = 0;
     if (span_lsu_first < 0)
@@ -638,6 +666,7 @@ module ulm_tb;
     e.tag = q.tag;
     e.accept_cycle = cycle;
     e.group = q.group;
+    e.due = 0;
     reference.lsu_request(q.op, q.wg, q.mask, q.address, q.data, e.err, e.data);
     e.stores_left = e.err ? 0 : reference.stores.size();
     if (!e.err && q.op == OP_GLOBAL_STORE)
@@ -663,6 +692,7 @@ module ulm_tb;
     disp_expect_t e;
 
     d = disp_q.pop_front();
+    last_disp_accept = cycle;
     if (reset_age == 0)
       accept_age_disp = 0;
     e.packet = d.packet;
@@ -696,6 +726,13 @@ module ulm_tb;
     end
     e = port == 0 ? rd_exp0.pop_front() : rd_exp1.pop_front();
     latency = int'(cycle - e.accept_cycle);
+    if (port == 0)
+      read_latency0[e.accept_cycle] = latency;
+    else
+      read_latency1[e.accept_cycle] = latency;
+    if (e.due > 0 && cycle > e.due)
+      fail($sformatf("read port %0d accepted in cycle %0d, no later than a release, returned in cycle %0d, after its grant was due by cycle %0d",
+                     port, e.accept_cycle, cycle, e.due - 3));
     if (tag !== e.tag || err !== e.err || data !== e.data)
       fail($sformatf("read port %0d, slot %0d register %0d accepted in cycle %0d: tag %0d err %b, expected tag %0d err %b;%s",
                      port, e.wg, e.register_index, e.accept_cycle, tag, err, e.tag, e.err, lane_difference(data, e.data)));
@@ -727,6 +764,9 @@ module ulm_tb;
     end
     e = lsu_exp.pop_front();
     latency = int'(cycle - e.accept_cycle);
+    if (e.due > 0 && cycle > e.due)
+      fail($sformatf("LSU %s accepted in cycle %0d, no later than a release, answered in cycle %0d, after its last grant was due by cycle %0d",
+                     op_name(e.op), e.accept_cycle, cycle, e.due - 3));
     if (lsu_resp_tag !== e.tag || lsu_resp_err !== e.err || lsu_resp_data !== e.data)
       fail($sformatf("LSU %s accepted in cycle %0d: tag %0d err %b, expected tag %0d err %b;%s",
                      op_name(e.op), e.accept_cycle, lsu_resp_tag, lsu_resp_err, e.tag, e.err,
@@ -749,6 +789,9 @@ module ulm_tb;
     end
     e = disp_exp.pop_front();
     disp_busy = 0;
+    last_disp_done = cycle;
+    if (e.packet[63:60] == KIND_RELEASE && disp_resp[11:8] === STATUS_DONE)
+      release_deadlines(e.accept_cycle);
     if (e.unchecked) begin
       if (disp_resp[15:12] !== e.packet[63:60] || disp_resp[2:0] !== 3'd0 ||
           (disp_resp[11:8] !== STATUS_DONE && disp_resp[11:8] !== STATUS_LIMITED))
@@ -763,6 +806,21 @@ module ulm_tb;
     end
     last_disp_response = disp_resp;
     disp_responses++;
+  endfunction
+
+  // A release completes only once every access accepted up to its own cycle
+  // has its P2 grant. The grant of the last one is then at least a cycle old,
+  // and its data or response leaves three cycles after the grant.
+  function automatic void release_deadlines(longint release_cycle);
+    foreach (rd_exp0[i])
+      if (rd_exp0[i].accept_cycle <= release_cycle && rd_exp0[i].due == 0)
+        rd_exp0[i].due = cycle + 2;
+    foreach (rd_exp1[i])
+      if (rd_exp1[i].accept_cycle <= release_cycle && rd_exp1[i].due == 0)
+        rd_exp1[i].due = cycle + 2;
+    foreach (lsu_exp[i])
+      if (lsu_exp[i].accept_cycle <= release_cycle && lsu_exp[i].due == 0)
+        lsu_exp[i].due = cycle + 2;
   endfunction
 
   // L2 requests leave in LSU acceptance order. A miss must serve a global
@@ -1600,12 +1658,30 @@ module ulm_tb;
 
   // compaction under traffic
 
+  task automatic allocate_timed(int slot, int register_rows, int shared_rows, output int latency);
+    allocate_ok(slot, register_rows, shared_rows);
+    latency = int'(last_disp_done - last_disp_accept);
+  endtask
+
   task automatic test_compaction();
     int register_rows[5] = '{8, 10, 6, 12, 4};
     int shared_rows[5] = '{6, 6, 8, 4, 6};
+    int short_time;
+    int long_time;
 
     max_cycles = 14000;
     start_run();
+
+    // With nothing else writing, the clear writes of a new slot take one row
+    // a cycle, so 32 more rows must cost 32 more cycles.
+    allocate_timed(6, 4, 4, short_time);
+    allocate_timed(7, 20, 20, long_time);
+    note($sformatf("allocations of 8 and 40 rows in an idle block took %0d and %0d cycles", short_time, long_time));
+    if (long_time - short_time > 32 + 1 || long_time - short_time < 32 - 1)
+      fail($sformatf("an allocation of 40 rows took %0d cycles and one of 8 rows %0d, not 32 cycles more",
+                     long_time, short_time));
+    release_slot(7);
+    release_slot(6);
     for (int s = 0; s < 5; s++)
       allocate_ok(s, register_rows[s], shared_rows[s]);
     for (int s = 0; s < 5; s++)
@@ -2426,6 +2502,29 @@ module ulm_tb;
     release_slot(0);
   endtask
 
+  // An entry of the slot that needs three cycles in P2 (a same-half pair and
+  // a write of the register of port 1), accepted in the release's cycle or
+  // up to two cycles before it. The release must wait for all of its grants.
+  task automatic pool_release_entry_wait();
+    register_bundle_t b;
+    longint when;
+
+    for (int lead = 0; lead < 3; lead++) begin
+      allocate_ok(4, 4, 0);
+      fill_slot(4);
+      wait_quiet();
+      when = cycle + 4;
+      b = with_read(with_read(empty_bundle(), 0, 4, 2), 1, 4, 4);
+      b = with_write(b, 4, 4, 16'hffff, random.row());
+      b.not_before = when - lead;
+      reg_q.push_back(b);
+      release_at(4, when);
+      if (last_reg_accept != when - lead)
+        fail($sformatf("entry meant for cycle %0d was accepted in cycle %0d", when - lead, last_reg_accept));
+      wait_quiet();
+    end
+  endtask
+
   task automatic test_review_pool();
     max_cycles = 24000;
     start_run();
@@ -2438,6 +2537,7 @@ module ulm_tb;
     pool_starved_copy();
     pool_starved_fill();
     pool_release_race();
+    pool_release_entry_wait();
   endtask
 
   // review cases on the L2 link
@@ -2537,6 +2637,342 @@ module ulm_tb;
     invalidate_with_pending_fill(96);
   endtask
 
+  // model counterexamples as directed tests
+
+  task automatic wait_cycle(longint target);
+    while (cycle < target)
+      tick();
+  endtask
+
+  task automatic test_begin(string name);
+    case_test = name;
+    case_label = "setup";
+    case_failure = "";
+    case_errors = errors;
+    error_limit = errors + 400;
+  endtask
+
+  task automatic test_end(string detail);
+    if (errors == case_errors)
+      $display("TEST %s PASS: %s", case_test, detail);
+    else
+      $display("TEST %s FAIL: %0d errors, first in %s (%s)", case_test, errors - case_errors, case_failure, detail);
+    case_test = "";
+  endtask
+
+  // Requests that a failed case left unaccepted are dropped, and the reset
+  // forgets those in flight.
+  task automatic fresh_block();
+    reg_q.delete();
+    lsu_q.delete();
+    disp_q.delete();
+    l2.hold_fills = 0;
+    l2_defaults();
+    apply_reset(2);
+  endtask
+
+  task automatic release_at(int slot, longint when);
+    wait_cycle(when);
+    disp_q.push_back('{packet: {KIND_RELEASE, 57'd0, 3'(slot)}, unchecked: 0});
+    tick();
+    if (last_disp_accept != when)
+      fail($sformatf("release of slot %0d was not accepted in cycle %0d", slot, when));
+  endtask
+
+  // Slot 0 has one register row and slot 1 one register row (r0 and r1) and
+  // one shared row, so releasing slot 0 moves both rows of slot 1 down.
+  task automatic pipeline_layout();
+    fresh_block();
+    allocate_ok(0, 1, 0);
+    allocate_ok(1, 1, 1);
+    fill_slot(1);
+    wait_quiet();
+  endtask
+
+  function automatic register_bundle_t stalling_entry();
+    register_bundle_t b;
+    b = with_read(with_read(empty_bundle(), 0, 1, 0), 1, 1, 0);
+    return with_write(b, 1, 0, 16'hffff, random.row());
+  endfunction
+
+  // F1. Entries A and B each need three cycles in P2 of their own (a
+  // same-half pair and a write to the register of port 1), and C, a lone
+  // read, follows B as soon as ready allows.
+  task automatic model_ready_own_cycles();
+    register_bundle_t entry;
+    longint origin;
+    longint b_accept;
+    longint c_accept;
+    int latency;
+    int worst = 0;
+    int worst_shift = 0;
+
+    test_begin("model_ready_own_cycles");
+    for (int shift = 0; shift < 16; shift++) begin
+      case_label = $sformatf("shift %0d", shift);
+      pipeline_layout();
+      origin = cycle + 3;
+      entry = stalling_entry();
+      entry.not_before = origin + 1 + shift;
+      reg_q.push_back(entry);
+      entry = stalling_entry();
+      entry.not_before = origin + 3 + shift;
+      reg_q.push_back(entry);
+      release_at(0, origin);
+      while (reg_q.size() > 0)
+        tick();
+      b_accept = last_reg_accept;
+      entry = with_read(empty_bundle(), 0, 1, 1);
+      entry.not_before = b_accept + 2;
+      reg_q.push_back(entry);
+      while (reg_q.size() > 0)
+        tick();
+      c_accept = last_reg_accept;
+      wait_quiet();
+      latency = read_latency0.exists(c_accept) ? read_latency0[c_accept] : -1;
+      if (latency < 0)
+        fail($sformatf("read C accepted in cycle %0d never returned", c_accept));
+      if (latency > worst) begin
+        worst = latency;
+        worst_shift = shift;
+      end
+
+      // contents once the move is over
+      allocate_ok(2, 1, 0);
+      check_slot(1);
+      check_slot(2);
+      wait_quiet();
+    end
+    test_end($sformatf("read C returned %0d cycles after acceptance at worst (shift %0d), bound 7", worst, worst_shift));
+  endtask
+
+  // Stores to the moving shared row every eight cycles, and an allocate that
+  // waits for the compaction.
+  task automatic model_forced_copy_store();
+    longint origin;
+    longint presented;
+    int responses;
+    int stores;
+    int took;
+    int worst = 0;
+    int worst_shift = 0;
+
+    test_begin("model_forced_copy_store");
+    for (int shift = 0; shift < 16; shift++) begin
+      case_label = $sformatf("shift %0d", shift);
+      pipeline_layout();
+      origin = cycle + 3;
+      presented = origin + 1 + shift;
+      responses = disp_responses;
+      release_at(0, origin);
+
+      // The dispatcher takes one packet at a time, so the allocate presented
+      // in cycle 1 is accepted once the release has completed.
+      stores = 0;
+      while (disp_responses < responses + 2 && cycle <= presented + 200) begin
+        if (cycle == presented)
+          disp_q.push_back('{packet: allocate_packet(2, 1, 1), unchecked: 0});
+        if (lsu_q.size() == 0) begin
+          queue_lsu(OP_SHARED_STORE, 1, 16'hffff, shared_stride(0), random.row(), origin + 7 + shift + 8 * stores);
+          stores++;
+        end
+        tick();
+      end
+      lsu_q.delete();
+      if (disp_responses < responses + 2) begin
+        fail($sformatf("allocate presented in cycle %0d has not completed after 200 cycles, with %0d stores queued",
+                       presented, stores));
+        continue;
+      end
+      took = int'(last_disp_done - presented);
+      if (took > worst) begin
+        worst = took;
+        worst_shift = shift;
+      end
+      wait_quiet();
+      check_slot(1);
+      check_slot(2);
+      wait_quiet();
+    end
+    test_end($sformatf("allocate completed %0d cycles after it was presented at worst (shift %0d), bound 200",
+                       worst, worst_shift));
+  endtask
+
+  // Reads of r0 and r1 in every cycle keep every read port busy, so each copy
+  // read is forced. One entry in eight also writes r0, at each place in the
+  // eight in turn. The entries are not accepted in every cycle, because ready
+  // drops for the forced copies and for the write's own wait behind the read
+  // of r0, so the write on every eighth entry drifts against the copy's
+  // attempts. The second sweep therefore puts the write on the entry accepted
+  // at a fixed place in every eight cycles.
+  task automatic model_copy_write_c1();
+    register_bundle_t entry;
+    longint origin;
+    longint presented;
+    int responses;
+    int took;
+    int worst = 0;
+    string worst_case = "none";
+    int failed[2] = '{0, 0};
+
+    test_begin("model_copy_write_c1");
+    for (int by_cycle = 0; by_cycle < 2; by_cycle++)
+      for (int phase = 0; phase < 8; phase++)
+        for (int shift = 0; shift < 16; shift++) begin
+          case_label = $sformatf("write %s %0d, shift %0d", by_cycle ? "in cycle place" : "on entry place", phase, shift);
+          pipeline_layout();
+          origin = cycle + 4;
+          presented = origin + 1 + shift;
+          for (int i = 0; i < 260; i++) begin
+            entry = with_read(with_read(empty_bundle(), 0, 1, 0), 1, 1, 1);
+            if (!by_cycle && i % 8 == phase)
+              entry = with_write(entry, 1, 0, 16'hffff, random.row());
+            entry.not_before = origin - 2 + shift + i;
+            reg_q.push_back(entry);
+          end
+          if (by_cycle) begin
+            write_place = (phase + shift) % 8;
+            write_origin = origin;
+          end
+          responses = disp_responses;
+          release_at(0, origin);
+          wait_cycle(presented);
+          disp_q.push_back('{packet: allocate_packet(2, 1, 1), unchecked: 0});
+          while (disp_responses < responses + 2 && cycle <= presented + 200)
+            tick();
+          reg_q.delete();
+          write_place = -1;
+          if (disp_responses < responses + 2) begin
+            failed[by_cycle]++;
+            fail($sformatf("allocate presented in cycle %0d has not completed after 200 cycles", presented));
+            continue;
+          end
+          took = int'(last_disp_done - presented);
+          if (took > worst) begin
+            worst = took;
+            worst_case = case_label;
+          end
+          wait_quiet();
+          check_slot(1);
+          check_slot(2);
+          wait_quiet();
+        end
+    test_end($sformatf("allocate waiting past 200 cycles in %0d of 128 cases with the write on every eighth entry and in %0d of 128 with it at a fixed cycle place; the rest completed within %0d cycles (%s)",
+                       failed[0], failed[1], worst, worst_case));
+  endtask
+
+  task automatic test_model_pipeline();
+    max_cycles = 60000;
+    start_run();
+    model_ready_own_cycles();
+    model_forced_copy_store();
+    model_copy_write_c1();
+  endtask
+
+  // F4. Line A sits in entry 0 and line B misses into entry 1 (row 126)
+  // while an allocate of 127 register rows takes row 126.
+  task automatic model_alloc_victim_race();
+    longint origin;
+    longint lookup;
+    int responses;
+    int misses;
+
+    test_begin("model_alloc_victim_race");
+    for (int offset = -4; offset <= 4; offset++) begin
+      case_label = $sformatf("allocate %0d cycles from the lookup", offset);
+      fresh_block();
+      configure(2);
+      misses = l2.miss_count;
+      load_line(500 + 2 * (offset + 4));
+      expect_misses("line A", misses, 1, 1);
+      if (last_miss_entry != 0)
+        fail($sformatf("line A filled entry %0d, not entry 0", last_miss_entry));
+
+      // A global request looks its first line up two cycles after acceptance.
+      l2.fill_delay_min = 30;
+      l2.fill_delay_max = 30;
+      origin = cycle + 6;
+      lookup = origin + 2;
+      queue_lsu(OP_GLOBAL_LOAD, 0, 16'hffff, line_lanes(501 + 2 * (offset + 4)), '0, origin);
+      wait_cycle(lookup + offset);
+      responses = disp_responses;
+      disp_q.push_back('{packet: allocate_packet(3, 127, 0), unchecked: 0});
+      tick();
+      if (last_disp_accept != lookup + offset)
+        fail($sformatf("allocate accepted in cycle %0d, not %0d", last_disp_accept, lookup + offset));
+      while (disp_responses == responses)
+        tick();
+      if (last_lsu_accept != origin)
+        fail($sformatf("load of line B accepted in cycle %0d, not %0d", last_lsu_accept, origin));
+
+      // registers of row 126, written before the fill of line B can land
+      queue_write(3, 252, 16'hffff, random.row());
+      queue_write(3, 253, 16'hffff, random.row());
+      wait_quiet();
+      queue_pair(3, 252, 3, 253);
+      wait_quiet();
+    end
+    test_end("registers 252 and 253 read back after every fill had landed");
+  endtask
+
+  // F5. An invalidate next to a global load of an uncached line, with L2
+  // answering as fast as it can.
+  task automatic model_invalidate_refill();
+    longint origin;
+    int responses;
+    int took;
+    int worst = 0;
+    int line;
+    int misses;
+
+    test_begin("model_invalidate_refill");
+    for (int offset = -2; offset <= 2; offset++) begin
+      case_label = $sformatf("load %0d cycles from the invalidate", offset);
+      fresh_block();
+      l2.fill_delay_min = 1;
+      l2.fill_delay_max = 1;
+      l2.beat_gap_percent = 0;
+      l2.credit_delay_max = 1;
+      line = 600 + offset;
+      misses = l2.miss_count;
+      origin = cycle + 6;
+      queue_lsu(OP_GLOBAL_LOAD, 0, 16'hffff, line_lanes(line), '0, origin + offset);
+      wait_cycle(origin);
+
+      // L2 changes the line as the invalidate is accepted. No miss has
+      // reached L2 yet, so a load already accepted gets the new contents.
+      for (int w = 0; w < 32; w++)
+        external_write({line_tag(line), 5'(w)}, random.next());
+      foreach (lsu_exp[i])
+        lsu_exp[i].data = expected_global(line_lanes(line), 16'hffff);
+      if (l2.miss_count != misses)
+        fail("a miss reached L2 before the invalidate");
+      responses = disp_responses;
+      disp_q.push_back('{packet: {KIND_INVALIDATE, 60'd0}, unchecked: 0});
+      tick();
+      if (last_disp_accept != origin)
+        fail($sformatf("invalidate accepted in cycle %0d, not %0d", last_disp_accept, origin));
+      while (disp_responses == responses && cycle <= origin + 12)
+        tick();
+      took = int'(last_disp_done - origin);
+      if (disp_responses == responses || took > 10)
+        fail($sformatf("invalidate accepted in cycle %0d had not completed 10 cycles later", origin));
+      else if (took > worst)
+        worst = took;
+      wait_quiet();
+      load_line(line);
+      wait_quiet();
+    end
+    test_end($sformatf("invalidate completed %0d cycles after acceptance at worst, bound 10", worst));
+  endtask
+
+  task automatic test_model_cache();
+    max_cycles = 20000;
+    start_run();
+    model_alloc_victim_race();
+    model_invalidate_refill();
+  endtask
+
 
   // main
 
@@ -2562,6 +2998,8 @@ module ulm_tb;
       "random": test_random();
       "review_pool": test_review_pool();
       "review_link": test_review_link();
+      "model_pipeline": test_model_pipeline();
+      "model_cache": test_model_cache();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

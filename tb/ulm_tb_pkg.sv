@@ -51,6 +51,7 @@ package ulm_tb_pkg;
     bit [24:0] lines[$];
     int stores_left;
     int group;
+    longint due;
   endclass
 
   typedef struct {
