@@ -724,7 +724,8 @@ carry power only. Static IR drop must stay within 2% per rail with 1.8 mW in
 each macro.
 
 The block uses LVT cells, and the budgets below assume them. SLVT cells are
-used only where repair needs them, within the specification's 25% of cells.
+used where repair needs them and for the clock tree's buffers, within the
+specification's 25% of cells.
 
 Clock tree
 ^^^^^^^^^^
@@ -734,9 +735,24 @@ the 32 macro clock pins (``rclk`` and ``wclk`` of each bank). The tree's
 targets at SS are 320 ps of insertion delay and a 70 ps spread over all sinks
 together, against the specification's 350 ps and 80 ps, in both modes.
 
+About 8,700 of the 10,100 flops sit behind the RTL's 79 clock gates, some
+of which drive over 500 flops. The tree builder puts every gate on a tree of
+its own and then builds a subtree below each gate, and it balances the two
+only in steps of a whole delay buffer. With the gates as written, the first
+trial had 480 ps of insertion and 162 ps of spread at SS. So each gate is
+copied after global placement, and each copy takes at most 24 flops that lie
+together and stands at their centre, where a leaf buffer would. The tree is
+then built from one root buffer beside the ``clk`` pin, with SLVT buffers,
+because the port's own driver would otherwise carry the 60 um trunk up to the
+core's centre (about 50 ps at SS). Last, a leaf net whose earliest flop is
+more than 70 ps ahead of the latest sink gets one buffer in front of its
+flops.
+
 The macro clock pins are taken off the tree before clock tree synthesis and
 joined to it afterwards at the flops' mean arrival, so one spread covers all
-sinks. We do not clock the macros early to gain setup time. An offset built
+sinks. Each bank gets its own buffer beside its clock pins, fed from the
+nearest free-running tree net that arrives 20 to 60 ps ahead of the flops'
+mean. We do not clock the macros early to gain setup time. An offset built
 from clock buffers shrinks by about 1.7 times from SS to FF (a lightly
 loaded ``BUFx2`` is about 28 ps at SS and 16 ps at FF), so an offset that is large
 enough at SS no longer covers the macros' hold time at FF and breaks the
