@@ -1,4 +1,4 @@
-# CI checks on the floorplan: the constraints of one mode, and in func the macros and supplies
+# CI checks on the first global placement: one mode's constraints, and in func the macros and supplies
 
 # The flow's variables name its scripts relative to its own folder.
 source $::env(ULM_VARS)
@@ -38,6 +38,10 @@ if {$mode eq "func"} {
   }
 
   # every supply pin on a supply net
+  # Global placement adds port and repair buffers, which the flow joins to
+  # the supplies only at its next step, so the design's own rules are applied
+  # here first.
+  global_connect
   set floating 0
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {

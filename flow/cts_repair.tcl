@@ -147,9 +147,8 @@ foreach entry $::ulm_bank_clock_pins {
 
 # skew trim
 # The builder balances gated branches in steps of a whole delay buffer, so
-# some gate copies land up to 85 ps ahead of the latest flops. Each leaf net
-# whose earliest flop is more than ULM_SKEW_TARGET ps ahead of the latest
-# sink gets one buffer in front of its flops.
+# some gate copies land up to 85 ps ahead of the latest flops. Sinks more
+# than ULM_SKEW_TARGET ps ahead of the latest one get a buffer in front.
 proc leaf_arrivals {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -177,10 +176,59 @@ dict for {net sinks} $leaves {
     set latest [expr {max($latest, [lindex $sink 1])}]
   }
 }
+# A gate copy whose flops are all early is trimmed ahead of its clock pin,
+# which also moves the gate's enable check later. Other early leaf nets are
+# trimmed in front of their flops.
+proc gate_above {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set step [expr {$::env(ULM_SKEW_TRIM_DELAY) * 1e-12}]
+set gates {}
+dict for {net sinks} $leaves {
+  set gate [gate_above [[ord::get_db_block] findNet $net]]
+  if {$gate ne ""} {
+    dict lappend gates [$gate getName] {*}[lmap sink $sinks {lindex $sink 1}]
+  }
+}
 set trimmed 0
+set trimmed_gates {}
+dict for {gate arrivals} $gates {
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set last [tcl::mathfunc::max {*}$arrivals]
+  if {$earliest < $latest - $target && $last + $step <= $latest} {
+    insert_buffer -buffer_cell $::env(ULM_SKEW_TRIM_CELL) -load_pins [get_pins "$gate/CLK"] \
+      -buffer_name "skew_trim_$trimmed" -net_name "skew_trim_net_$trimmed"
+    lappend trimmed_gates $gate
+    incr trimmed
+  }
+}
+set gate_count $trimmed
 dict for {net sinks} $leaves {
   set earliest [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
   if {$earliest >= $latest - $target || [string match bank_clk_* $net]} {
+    continue
+  }
+  set gate [gate_above [[ord::get_db_block] findNet $net]]
+  if {$gate ne "" && [$gate getName] in $trimmed_gates} {
     continue
   }
   insert_buffer -net $net -buffer_cell $::env(ULM_SKEW_TRIM_CELL) -buffer_name "skew_trim_$trimmed" \
@@ -194,7 +242,7 @@ set arrivals {}
 dict for {net sinks} [leaf_arrivals] {
   lappend arrivals {*}[lmap sink $sinks {lindex $sink 1}]
 }
-puts [format "clock tree: %d leaf nets trimmed, sinks now %.1f to %.1f ps" $trimmed \
+puts [format "clock tree: %d gate copies and %d leaf nets trimmed, sinks now %.1f to %.1f ps" $gate_count [expr {$trimmed - $gate_count}] \
   [expr {[tcl::mathfunc::min {*}$arrivals] * 1e12}] [expr {[tcl::mathfunc::max {*}$arrivals] * 1e12}]]
 
 # The tree as built, for the clock report while repair runs

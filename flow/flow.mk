@@ -105,7 +105,7 @@ flow-ci: flow-checks
 
 flow-checks: gpl $(FLOW_OBJECTS)/vars.tcl
 	for mode in func shift; do \
-	  env ULM_CI_ODB=$(FLOW_RESULTS)/2_floorplan.odb ULM_CI_MODE=$$mode ULM_CI_SDC=$(FLOW_ROOT)/constraints/ulm_$$mode.sdc \
+	  env ULM_CI_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb ULM_CI_MODE=$$mode ULM_CI_SDC=$(FLOW_ROOT)/constraints/ulm_$$mode.sdc \
 	    $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/ci.tcl || exit 1; \
 	done
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb

@@ -9,6 +9,7 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export ULM_CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
 export ULM_SKEW_TARGET = 70
 export ULM_SKEW_TRIM_CELL = BUFx4f_ASAP7_75t_SL
+export ULM_SKEW_TRIM_DELAY = 20
 export HOLD_SLACK_MARGIN = 10
 
 # Setup repair after the tree and at global route stops once the worst path

@@ -280,14 +280,15 @@ foreach inst [$block getInsts] {
 
 # Repair puts buffer trees on chain nets, so the walk takes every branch
 # through buffers and inverters, and a chain must still reach exactly one
-# next scan input or its own output port.
+# next scan input or a scan output. A flop's functional output port is no
+# end of a chain.
 proc chain_reach {net} {
   set found {}
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending net]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         lappend found [list port [$bterm getName]]
       }
     }
