@@ -282,6 +282,17 @@ bench passes with each of them, but that shows less than it seems.
   about one row in eight cycles. ``test=compaction`` now times an
   allocation of 8 rows and one of 40 rows in an idle block and needs the
   second to take 32 cycles more, within one. The mutant makes it 256 more.
+- An allocation holds the cache for three cycles after the active count
+  drops, and its ``done`` waits for the end of the hold. The clears of up to
+  three rows end inside the hold, so the hold alone sets the completion time
+  of a small allocation. ``test=compaction`` times an allocation of one row
+  and one of three rows in an idle block and needs both to take the same
+  number of cycles (9 on the current RTL). With ``u_alloc.hold_left[1]``
+  stuck at 0 the hold ends two cycles early, the one-row allocation takes 7
+  cycles and the run fails. The shorter hold still covers the cycle in which
+  the victim is chosen from the old active set, and we found no access that
+  goes wrong under it, so the test checks the length of the hold and not a
+  fault in the cache.
 - Every copy read counts against the one-in-eight allowance. The mutant
   that drops ``!force_copy`` from the cooldown charges a forced copy twice,
   once when it is planned and again when it is granted, so the next forced
@@ -327,3 +338,41 @@ other survivors were also checked one at a time on copies of the RTL with
 the mutation applied: ``test=review_pool`` fails with
 ``u_oc_port.old_epoch_busy`` stuck at 0 and ``test=compaction`` with
 ``u_arbiter.lsu_writes_ask`` stuck at 1.
+
+On the RTL of commit b5747bc with the current testbench, ``signoff run
+--only lock,design,bench,mutants`` passes all twelve runs and caught 29 of
+30 mutants and 19 of 20 control-logic mutants, with two more proved
+equivalent and replaced. The ``hold_left`` mutant is among the caught ones
+(by ``test=compaction``). The same test was also run on a copy of the tree
+with the flop's bit 1 forced to 0 by hand, where ``test=compaction`` fails
+and the other eleven runs pass. The two survivors are in the clock gates,
+and we count both as equivalent and answer them with no test. A gate opens
+from the second cycle of reset through ``reset_hold``, but no flop behind a
+gate has a reset, so the opening only loads data registers. Each survivor
+changes such registers only where nothing reads them.
+
+- ``u_req_xbar.g_bank[13].u_write_gate.reset_hold`` inverted makes the row,
+  halves and data registers of bank 13 load in every cycle outside reset,
+  and in reset only on a write. These registers are read in two places. The
+  macro takes them only while ``bank_write_enable[13]`` is high, and that
+  flop is loaded from the gate's own enable (``write_any``) on the same edge
+  as the registers, so every write the macro performs carries the same
+  values. The copy merge reads the halves and data in c+2 only when
+  ``copy_merge_banks[13]`` is set, which needs a register write or LSU store
+  granted to bank 13 in c+1, and that grant loads the registers at the end of
+  c+1 in both versions. A value held across a cycle without a write is never
+  used, and the mutant changes only the macro's write pins while its write
+  enable is low.
+- ``~rst_n`` stuck at 0 in ``u_tags.g_line[18].u_line_gate.reset_hold``
+  keeps that gate shut in reset, so the line address of entry 18 keeps its
+  old value through reset instead of loading the LSU's line register. The
+  address is compared only while entry 18 is valid or pending, and both bits
+  are reset. Pending is set only by a miss that names entry 18, whose enable
+  loads the address on the same edge. Valid is set only by the fill of such a
+  miss, because a fill names the entry of a miss that L2 took, and L2 drops
+  every miss of the block while ``l2_link_up`` is low. The old address is
+  therefore never compared.
+
+Neither argument was checked by a tool. The mutation run's own proof finds
+a difference for both within two cycles of its start, at a point that its
+log does not name, so it settles nothing either way.

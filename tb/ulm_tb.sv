@@ -1668,9 +1668,22 @@ module ulm_tb;
     int shared_rows[5] = '{6, 6, 8, 4, 6};
     int short_time;
     int long_time;
+    int one_row_time;
+    int three_row_time;
 
     max_cycles = 14000;
     start_run();
+
+    // Small allocations wait out the cache hold, which lasts three cycles
+    // beyond the drop of the active count. The clears of one row and of three
+    // rows both end inside it, so the two must complete in the same time.
+    allocate_timed(4, 1, 0, one_row_time);
+    allocate_timed(5, 2, 1, three_row_time);
+    note($sformatf("allocations of 1 and 3 rows in an idle block took %0d and %0d cycles",
+                   one_row_time, three_row_time));
+    if (one_row_time != three_row_time)
+      fail($sformatf("an allocation of 1 row took %0d cycles and one of 3 rows %0d, so the cache hold did not bound both",
+                     one_row_time, three_row_time));
 
     // With nothing else writing, the clear writes of a new slot take one row
     // a cycle, so 32 more rows must cost 32 more cycles.
@@ -1682,6 +1695,8 @@ module ulm_tb;
                      long_time, short_time));
     release_slot(7);
     release_slot(6);
+    release_slot(5);
+    release_slot(4);
     for (int s = 0; s < 5; s++)
       allocate_ok(s, register_rows[s], shared_rows[s]);
     for (int s = 0; s < 5; s++)
