@@ -30,4 +30,5 @@ export ADDER_MAP_FILE =
 export SYNTH_CANONICALIZE_TCL = $(ULM_ROOT)/flow/synth_banks.tcl
 
 include $(ULM_ROOT)/flow/layout.mk
+include $(ULM_ROOT)/flow/clock.mk
 include $(ULM_ROOT)/flow/route.mk

@@ -27,7 +27,7 @@ puts "clock tree: 32 bank clock pins held off the tree"
 # first buffer at the centre of the core, about 50 ps at SS.
 set block [ord::get_db_block]
 set port_net [[$block findBTerm clk] getNet]
-set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ULM_CLOCK_ROOT_CELL)] clk_root]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ULM_CLOCK_ROOT_CELL)] clk_root_buffer]
 set tree_net [odb::dbNet_create $block clk_root]
 $tree_net setSigType CLOCK
 foreach iterm [$port_net getITerms] {

@@ -257,6 +257,7 @@ if {$result != 0} {
   error "detailed placement after repair failed: $message"
 }
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

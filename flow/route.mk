@@ -1,20 +1,14 @@
-# ulm clock tree, routing and final settings, included by config.mk
+# ulm routing and final settings, included by config.mk
 
-# clock tree
-export ULM_FLOW_SDC = $(ULM_ROOT)/constraints/ulm_func.sdc
-export PRE_CTS_TCL = $(ULM_ROOT)/flow/cts.tcl
-export POST_CTS_TCL = $(ULM_ROOT)/flow/cts_repair.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
-export ULM_CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
-export ULM_SKEW_TARGET = 70
-export ULM_SKEW_TRIM_CELL = BUFx4f_ASAP7_75t_SL
-export ULM_SKEW_TRIM_DELAY = 20
-export HOLD_SLACK_MARGIN = 10
+# global route
+# The platform's 25% layer adjustment left 145,000 gcell overflows after
+# placement, most along the bank row's south edge and in the channels, and
+# 30 rounds of rerouting did not clear them. The project's own step routes
+# at 10% and lets detailed routing resolve what it can.
+export PRE_GLOBAL_ROUTE_TCL = $(ULM_ROOT)/flow/global_route.tcl
+export ULM_LAYER_ADJUSTMENT = 0.10
+export ULM_CONGESTION_ITERATIONS = 0
 
-# Setup repair after the tree and at global route stops once the worst path
-# is mended and 30% of the violating endpoints have been worked.
-export TNS_END_PERCENT = 30
-
-# routing
+# detailed route
+export DETAILED_ROUTE_END_ITERATION = 8
 export SKIP_REPORT_METRICS = 1

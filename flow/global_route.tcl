@@ -1,0 +1,25 @@
+# Global routing, run in place of the platform's step
+
+# The platform's step ends with an incremental route after power recovery
+# that fails on any overflow left (GRT-0116), and its layer adjustment comes
+# from the floorplan. This step routes once with the project's adjustment,
+# lets overflow stand for detailed routing, writes the stage's results and
+# ends the step.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ULM_LAYER_ADJUSTMENT)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+pin_access
+global_route -congestion_iterations $::env(ULM_CONGESTION_ITERATIONS) -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_guides $::env(RESULTS_DIR)/route.guide
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
+exit
