@@ -10,14 +10,12 @@ specification (or the reason for none) and the test or run that covers it.
 
 The bench runs are named by their plusargs, and ``make model`` runs the
 pipeline and message models described on the model page. The status gives
-the last result. The bench results are from ``signoff run --only
-design,bench,coverage,mutants`` on commit 4a32128, in which all ten bench
-runs pass. The model results are from the last ``make model``, in which
-both models pass with F1 to F5 applied and every restored rule fails as
-expected. Rows F1 to F5 are the findings of the models themselves. Their
-bench results, and those of the surviving mutants below, are from
-``signoff run --only lock,design,bench`` on the RTL of commit 3ae8689 with
-the twelve runs of the current testbench.
+the result of the run that last decided it. Rows that name commit 4a32128
+or 3ae8689 still hold: all twelve bench runs pass in ``make test`` (run by
+``.ci/run``) on commit 516ad1b, which has the RTL of e1b75b3. The model results are from
+the last ``make model``, in which both models pass with F1 to F5 applied
+and every restored rule fails as expected. Rows F1 to F5 are the findings
+of the models themselves.
 
 .. list-table::
    :header-rows: 1

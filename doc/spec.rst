@@ -772,8 +772,9 @@ figure below that uses its 218 ps clock-to-output, its 50 ps setup and hold,
 or its power is an estimate, and so are all figures that come before the
 first synthesis. The measured figures come from the trial placement
 (``make place`` at 32 tag entries, on RTL from before commit 4a32128) and
-are named as such. Scan insertion, the clock tree, routing, the sign-off run
-and the IR drop analysis have not been run yet.
+are named as such. The first full pass through scan, the clock tree,
+routing and the sign-off run is recorded in the project's run records, and
+its figures are not repeated here.
 
 In the tables, a logic level at SS is taken as about 35 ps, a flop's clock
 to output as 80 ps, its setup as 30 ps, and a repeated wire on M5 to M7 as

@@ -42,7 +42,7 @@ flow_stage = @mkdir -p $(FLOW_KEYS); \
     $(FLOW_ORFS) $(4) && echo $$key > $(FLOW_KEYS)/$(1).key; \
   fi
 
-.PHONY: synth floorplan gpl place cts grt route final clock-report hold-report flow-ci flow-checks floorplan-check floorplan-check-fails flow-report
+.PHONY: synth floorplan gpl place cts grt route final clock-report hold-report flow-ci flow-checks floorplan-check floorplan-check-fails flow-report route-picture
 
 synth:
 	$(call flow_stage,synth,none,$(FLOW_SYNTH_INPUTS),clean_synth do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
@@ -132,3 +132,8 @@ flow-report: place $(FLOW_OBJECTS)/vars.tcl
 	$(FLOW_OPENROAD) $(FLOW_ROOT)/flow/report.tcl
 	klayout -zz -r $(FLOW_ROOT)/flow/picture.py -rd rects=$(FLOW_OBJECTS)/3_place.rects \
 	  -rd png=$(FLOW_WORK)/ulm_place.png
+
+# picture of the routed layout, build/flow/ulm_route.png
+route-picture:
+	klayout -zz -r $(FLOW_ROOT)/flow/gds_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd png=$(FLOW_WORK)/ulm_route.png

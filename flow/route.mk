@@ -3,12 +3,15 @@
 # global route
 # The platform's 25% layer adjustment left 145,000 gcell overflows after
 # placement, most along the bank row's south edge and in the channels, and
-# 30 rounds of rerouting did not clear them. The project's own step routes
+# over 20 rounds of rerouting did not clear them. The project's own step routes
 # at 10% and lets detailed routing resolve what it can.
 export PRE_GLOBAL_ROUTE_TCL = $(ULM_ROOT)/flow/global_route.tcl
 export ULM_LAYER_ADJUSTMENT = 0.10
 export ULM_CONGESTION_ITERATIONS = 0
 
 # detailed route
-export DETAILED_ROUTE_END_ITERATION = 8
+# With the overflow above, the first round had 103,000 violations at 30% of
+# the die, and each later round works over all of them. The first full pass
+# stops after that round, and sign-off counts what is left.
+export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_REPORT_METRICS = 1

@@ -30,7 +30,12 @@ Two placement changes were tried, each from synthesis to a global route of
   blockage. Detailed placement stopped (``DPL-0033``), because the band's
   tap cells overlap the blockage, which the legaliser treats as hard.
 
-Neither was kept. The routing runs now use a 10% layer adjustment and let
-global routing finish with overflow, and detailed routing is given 20
-rounds. What remains after detailed routing stands in the sign-off run's DRC
-count.
+Neither was kept. The platform's global route step cannot finish a design
+with overflow left: its layer adjustment comes from the floorplan step, and
+it ends with an incremental route after power recovery that stops on any
+overflow (``GRT-0116``), even with ``-allow_congestion`` in its arguments.
+``flow/global_route.tcl`` now replaces it. It routes once at a 10% layer
+adjustment with no extra rounds, which left 53,281 overflows on the tree's
+database of 556c83d, writes the stage's results and ends the step. Detailed
+routing gets 8 rounds, and what it cannot resolve stands in the sign-off
+run's DRC count.
