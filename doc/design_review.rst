@@ -120,7 +120,11 @@ of the models themselves.
        about three buffers for each request register bit.
      - clock report over all flops and the 32 macro clock pins in both modes,
        and the hold buffer report, after clock tree synthesis
-     - not yet run. Only a trial tree and hold repair on the trial placement exist (5,198 hold buffers predicted)
+     - clock report on the first pass's tree (placement parasitics): 70.0 ps
+       of spread at SS and 52.4 ps at FF over all flops and bank pins in
+       both modes, but 352.1 ps of insertion at SS against 350. Hold met at
+       SS and FF in both modes with 9,426 buffers, 5.43% of cell area.
+       Not yet judged on extracted parasitics (runs/first_pass.rst)
    * - R10
      - The LSU return crossbar (14 cells a bit), the write data crossbar (9
        cells a bit) and about 6,000 hold buffers put the block near 53,000
@@ -132,7 +136,8 @@ of the models themselves.
        scan netlist's area.
      - cell count of the trial placement (``make place``), then of the
        routed block
-     - open. ``TAG_ENTRIES`` is 32. The trial placement on RTL from before 4a32128 predicts 85,809 cells with tree and hold buffers, far above 50,000. The final count is not yet run
+     - open. ``TAG_ENTRIES`` is 32. The first pass has 94,873 cells after
+       the tree and hold repair, far above 50,000 (runs/first_pass.rst)
    * - R11
      - The port table put ``clk`` on the west edge and the floorplan put it
        at the middle of the south edge.

@@ -2,22 +2,36 @@ Runs
 ====
 
 One row for each flow run that decided something. Timing is at the slow
-corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV and the specification's
-28 ps setup uncertainty. Hold, routing overflow and DRC need the clock tree
-and the router, which no run has reached yet, so those columns are empty.
-Cells count standard cells without taps, and area is their area. Trials 1
-and 2 ran on the working-tree RTL of their hour, trial 3 on a commit.
+corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's 28 ps setup
+uncertainty, ideal clocks up to placement and the built tree after it, as
+the flow reads it (placement parasitics, ``scan_en`` free). Hold is the
+worst slack after the tree's repair at either corner, overflow is global
+routing's, and DRC is the detailed router's violation count. Cells count
+standard cells without taps and fill, and area is their area. Trials 1 and
+2 and the first full trial ran on the working-tree RTL of their hour.
 
-========================= ================ ======== ========== ==== ======== ===== ============== ==================
-run                       stage reached    WNS (ps) TNS (ps)   hold overflow DRC   cells          cell area (um2)
-========================= ================ ======== ========== ==== ======== ===== ============== ==================
-trial 1 (64 tags)         detailed place   -87.7    -2,911     --   --       --    77,635         10,222.5
-trial 2 (32 tags)         detailed place   -6.6     -6.9       --   --       --    79,186         10,160.7
-trial 3, 4a32128          detailed place   -41.2    -41.2      --   --       --    79,965         10,218.2
-========================= ================ ======== ========== ==== ======== ===== ============== ==================
+=================== ============== ======== ======== ==== ======== ======= ====== ===============
+run                 stage reached  WNS (ps) TNS (ps) hold overflow DRC     cells  cell area (um2)
+=================== ============== ======== ======== ==== ======== ======= ====== ===============
+trial 1 (64 tags)   detailed place -87.7    -2,911   --   --       --      77,635 10,222.5
+trial 2 (32 tags)   detailed place -6.6     -6.9     --   --       --      79,186 10,160.7
+trial 3, 4a32128    detailed place -41.2    -41.2    --   --       --      79,965 10,218.2
+first full trial    global route   -105.0   -79,620  4.3  >0 [1]   --      --     --
+first pass, 556c83d detailed route -93.6    -184,328 5.4  53,281   370,112 94,873 12,657.8
+=================== ============== ======== ======== ==== ======== ======= ====== ===============
+
+[1] stopped after 23 congestion rounds at the platform's 25% layer
+adjustment. The same placement at 25% read 145,443 overflows before any
+round (runs/congestion.rst).
 
 The records:
 
 - trial_placement.rst: the first placements of the full design on the
   planned floorplan, the paths they showed and the RTL and flow changes
   that followed, and the cell count against the plan.
+- clock_tree.rst: how the tree is built (gate copies, root buffer, SLVT
+  buffers, skew trim) and the trials that decided it.
+- congestion.rst: the global routing overflow, where it lies, and the
+  placement changes tried against it.
+- first_pass.rst: the first pass from synthesis to detailed routing, and
+  the whole sign-off run on its clock tree's database.
