@@ -49,7 +49,7 @@ on that pass's `4_cts.odb` with placement parasitics. Timing is at SS
 | routing | no overflow, DRC clean | 53,281 global overflows; 370,112 violations after one detailed round, no routed database | **missed** | runs/congestion.rst |
 | static IR drop, DRC, LVS, GDS | within 2%, clean | not reached | open | |
 | equivalence, crossings, RTL lint | pass | pass (whole run on `4_cts.odb`) | met | `signoff run` |
-| sign-off | SIGNOFF PASS | SIGNOFF_VERDICT | open | `signoff run` on `4_cts.odb` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 12 checks passed, 17 failed or could not run (each in `signoff/pending`), 5 not applicable | **open** | `signoff run` on `4_cts.odb` |
 
 ## What is closed and what is open
 
