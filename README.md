@@ -60,8 +60,10 @@ counterexamples as directed bench tests, the full-size RTL with
 `TAG_ENTRIES` = 32, the self-checking testbench with its twelve runs and
 reference model, coverage and mutants in CI, the constraints of both modes,
 scan insertion and stitching of 32 chains, the clock tree with the bank
-clock pins joined after it, and a flow that reaches GDS (`make final`) and
-the whole sign-off run with the project's own scripts (`make signoff`).
+clock pins joined after it, hold repair, and the flow's stages to GDS
+(`make final`) with the whole sign-off run and the project's own scripts
+(`make signoff`). Detailed routing has not yet finished on this design, so
+`make final` has not yet produced a GDS.
 
 Open, in the order we expect to take them:
 
