@@ -524,6 +524,7 @@ module ulm #(
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
     ulm_bank u_bank (
       .clk          (clk),
+      .rst_n        (rst_n),
       .scan_en      (scan_en),
       .read_enable  (bank_read_enable[bank]),
       .read_row     (bank_read_row[bank]),

@@ -1,6 +1,7 @@
 // One pool bank: wrapper of a 128x64 two-port macro with half write masks
 module ulm_bank (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        read_enable,
   input  logic [6:0]  read_row,
@@ -18,9 +19,11 @@ module ulm_bank (
   assign write_mask = {{32{write_halves[1]}}, {32{write_halves[0]}}};
 
   // A scan shift loads arbitrary values into the request registers, so both ports are
-  // held off while scan_en is high to keep the pool unchanged.
-  assign macro_read = read_enable & ~scan_en;
-  assign macro_write = write_enable & ~scan_en;
+  // held off while scan_en is high to keep the pool unchanged. They are also held off
+  // while rst_n is low, because the request registers power up unknown and only
+  // take their reset value at the first edge.
+  assign macro_read = read_enable & ~scan_en & rst_n;
+  assign macro_write = write_enable & ~scan_en & rst_n;
 
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
