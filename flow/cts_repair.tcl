@@ -4,7 +4,6 @@
 # again. SDC_FILE is unset by this step.
 set ::clock_tree_built 1
 source $::env(ULM_FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
@@ -250,7 +249,18 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # setup and hold repair on the built tree
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold repair runs with scan_en free, so that the shift paths into SI get
+# their buffers too. Setup repair above keeps it low as in functional mode,
+# where the SE pins of flops and clock gates are constant. Hold repair may
+# use the kit's delay cells, which give about twice the delay of BUFx2 per
+# unit area. They stay barred everywhere else.
+unset_case_analysis [get_ports scan_en]
+set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 
 set result [catch {detailed_placement} message]
 if {$result != 0} {

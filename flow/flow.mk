@@ -23,7 +23,7 @@ FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) constraints/ulm_func.sdc flow/confi
   flow/setup.tcl flow/banks.tcl flow/synth_banks.tcl
 FLOW_FLOORPLAN_INPUTS := flow/layout.mk flow/outline.tcl flow/macros.tcl flow/tapcell.tcl \
   flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-FLOW_PLACE_INPUTS := flow/layout.mk flow/place_repair.tcl flow/scan_stitch.tcl flow/clock_gates.tcl
+FLOW_PLACE_INPUTS := flow/layout.mk flow/place_timing.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/clock_gates.tcl
 FLOW_CTS_INPUTS := flow/clock.mk flow/cts.tcl flow/cts_repair.tcl constraints/ulm_func.sdc
 FLOW_ROUTE_INPUTS := flow/route.mk flow/global_route.tcl
 FLOW_TOOLS = $(shell yosys -V; openroad -version)

@@ -28,9 +28,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(ULM_ROOT)/flow/place_timing.tcl
 export PRE_RESIZE_TCL = $(ULM_ROOT)/flow/clock_gates.tcl
 export ULM_GATE_FANOUT = 24
 export POST_RESIZE_TCL = $(ULM_ROOT)/flow/place_repair.tcl
