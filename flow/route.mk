@@ -10,8 +10,9 @@ export ULM_LAYER_ADJUSTMENT = 0.10
 export ULM_CONGESTION_ITERATIONS = 0
 
 # detailed route
-# With the overflow above, the first round had 103,000 violations at 30% of
-# the die, and each later round works over all of them. The first full pass
-# stops after that round, and sign-off counts what is left.
-export DETAILED_ROUTE_END_ITERATION = 1
+# With the overflow above, the first round of the first pass took 64 minutes
+# and left 370,000 violations, and each later round works over all of them.
+# The router stops after its first round (round 0), and sign-off counts what
+# is left.
+export DETAILED_ROUTE_END_ITERATION = 0
 export SKIP_REPORT_METRICS = 1
