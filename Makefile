@@ -34,10 +34,13 @@ include flow/sim.mk
 # stands in signoff/pending.
 OWN_CHECKS := floorplan-check clock-report hold-report scan-sim scan-sim-fails xreset-sim xreset-sim-fails
 
+# RECORD=--record writes the run's figures to runs/signoff.csv
+RECORD ?=
+
 signoff: final
 	@mkdir -p $(BUILD)/signoff/own
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(RECORD) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|OPEN|N/A)|^figures|^SIGNOFF" $(BUILD)/signoff/full.log; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check FLOORPLAN_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb \

@@ -65,6 +65,7 @@ proc output_arrival {inst} {
 # flops' mean, which leaves room for the buffer and its wire. Joining a leaf
 # directly put up to 90 um of wire on it (440 ps of slew at the bank).
 set candidates {}
+set feeds {}
 foreach inst [$block getInsts] {
   if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
     continue
@@ -74,10 +75,14 @@ foreach inst [$block getInsts] {
     continue
   }
   set arrival [output_arrival $inst]
-  if {$arrival eq "" || $arrival < $mean - 60e-12 || $arrival > $mean - 20e-12} {
+  if {$arrival eq "" || $arrival < $mean - 200e-12 || $arrival > $mean - 5e-12} {
     continue
   }
   lassign [$inst getLocation] x y
+  lappend feeds [list $net $x $y $arrival]
+  if {$arrival < $mean - 60e-12 || $arrival > $mean - 20e-12} {
+    continue
+  }
   lappend candidates [list $net $x $y $arrival]
 }
 if {![llength $candidates]} {
@@ -92,6 +97,7 @@ foreach entry $::ulm_bank_clock_pins {
   dict lappend banks $name $pin
 }
 set index 0
+set joined {}
 dict for {name pins} $banks {
   set bank [$block findInst $name]
   set xs {}
@@ -106,11 +112,12 @@ dict for {name pins} $banks {
 
   set best ""
   foreach candidate $candidates {
-    lassign $candidate net leaf_x leaf_y
+    lassign $candidate net leaf_x leaf_y leaf_arrival
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
+      set best_arrival $leaf_arrival
     }
   }
 
@@ -124,6 +131,7 @@ dict for {name pins} $banks {
   }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
+  dict set joined $name [list $buffer $best_arrival]
   puts [format "clock tree: %s on bank_clkbuf_%d, fed from %s %.1f um away" $name $index [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   incr index
@@ -142,6 +150,80 @@ foreach entry $::ulm_bank_clock_pins {
   }
   puts [format "clock tree: %s/%s at %.1f ps, %+.1f ps from the flops' mean" $name $pin \
     [expr {$arrival * 1e12}] [expr {($arrival - $mean) * 1e12}]]
+}
+
+# A bank fed from a distant net arrives late (up to 60 ps after the mean in
+# the second pass). Each bank more than ULM_BANK_TOLERANCE ps from the mean
+# is tried on the three tree nets whose estimated arrival comes nearest the
+# mean, and keeps the best of them. The estimate adds to a net's arrival the
+# buffer and wire delay of the first joins, fitted against distance.
+proc bank_arrival {name} {
+  return [late_arrival [sta::find_pin "$name/rclk"]]
+}
+
+proc buffer_distance {buffer x y} {
+  lassign [$buffer getLocation] buffer_x buffer_y
+  return [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+}
+
+set samples {}
+dict for {name entry} $joined {
+  lassign $entry buffer feed_arrival
+  set feed [[$buffer findITerm A] getNet]
+  foreach candidate $feeds {
+    if {[lindex $candidate 0] eq $feed} {
+      lappend samples [list [buffer_distance $buffer {*}[lrange $candidate 1 2]] \
+        [expr {[bank_arrival $name] - $feed_arrival}]]
+    }
+  }
+}
+set count [llength $samples]
+set mean_distance [expr {[tcl::mathop::+ {*}[lmap sample $samples {lindex $sample 0}]] / double($count)}]
+set mean_delay [expr {[tcl::mathop::+ {*}[lmap sample $samples {lindex $sample 1}]] / double($count)}]
+set covariance 0.0
+set variance 0.0
+foreach sample $samples {
+  lassign $sample distance delay
+  set covariance [expr {$covariance + ($distance - $mean_distance) * ($delay - $mean_delay)}]
+  set variance [expr {$variance + ($distance - $mean_distance) ** 2}]
+}
+set slope [expr {$variance > 0 ? $covariance / $variance : 0.0}]
+set offset [expr {$mean_delay - $slope * $mean_distance}]
+puts [format "clock tree: bank feed delay %.1f ps + %.3f ps/um over %d joins" \
+  [expr {$offset * 1e12}] [expr {$slope * 1e12 * [$block getDbUnitsPerMicron]}] $count]
+
+set tolerance [expr {$::env(ULM_BANK_TOLERANCE) * 1e-12}]
+dict for {name entry} $joined {
+  set buffer [lindex $entry 0]
+  set input [$buffer findITerm A]
+  set best [$input getNet]
+  set best_error [expr {abs([bank_arrival $name] - $mean)}]
+  if {$best_error <= $tolerance} {
+    continue
+  }
+  set ranked [lsort -real -index 1 [lmap candidate $feeds {
+    lassign $candidate net x y arrival
+    list $net [expr {abs($arrival + $offset + $slope * [buffer_distance $buffer $x $y] - $mean)}]
+  }]]
+  set start_error $best_error
+  foreach candidate [lrange $ranked 0 2] {
+    set net [lindex $candidate 0]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set error [expr {abs([bank_arrival $name] - $mean)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  puts [format "clock tree: %s fed from %s, %.1f ps from the mean (was %.1f)" $name [$best getName] \
+    [expr {$best_error * 1e12}] [expr {$start_error * 1e12}]]
 }
 
 # skew trim
@@ -252,15 +334,13 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 
 # Hold repair runs with scan_en free, so that the shift paths into SI get
-# their buffers too. Setup repair above keeps it low as in functional mode,
-# where the SE pins of flops and clock gates are constant. Hold repair may
-# use the kit's delay cells, which give about twice the delay of BUFx2 per
-# unit area. They stay barred everywhere else.
+# their buffers too. Setup repair above keeps it low as in functional mode.
+# scan_en is constant in both sign-off modes (low in func, high in shift),
+# so its own paths to the SE pins of flops and clock gates are never timed
+# there, and they are left out of hold repair too.
 unset_case_analysis [get_ports scan_en]
-set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
-unset_dont_use $delay_cells
+set_false_path -hold -from [get_ports scan_en]
 repair_timing_helper -hold
-set_dont_use $delay_cells
 
 set result [catch {detailed_placement} message]
 if {$result != 0} {
