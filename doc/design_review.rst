@@ -11,8 +11,8 @@ specification (or the reason for none) and the test or run that covers it.
 The bench runs are named by their plusargs, and ``make model`` runs the
 pipeline and message models described on the model page. The status gives
 the result of the run that last decided it. Rows that name commit 4a32128
-or 3ae8689 still hold: all twelve bench runs pass in ``make test`` (run by
-``.ci/run``) on commit 516ad1b, which has the RTL of e1b75b3. The model results are from
+or 3ae8689 still hold: all twelve bench runs pass in ``make test`` on the
+RTL of commit 3af43b2, and in the whole sign-off run of the second pass. The model results are from
 the last ``make model``, in which both models pass with F1 to F5 applied
 and every restored rule fails as expected. Rows F1 to F5 are the findings
 of the models themselves.
@@ -120,11 +120,12 @@ of the models themselves.
        about three buffers for each request register bit.
      - clock report over all flops and the 32 macro clock pins in both modes,
        and the hold buffer report, after clock tree synthesis
-     - clock report on the first pass's tree (placement parasitics): 70.0 ps
-       of spread at SS and 52.4 ps at FF over all flops and bank pins in
-       both modes, but 352.1 ps of insertion at SS against 350. Hold met at
-       SS and FF in both modes with 9,426 buffers, 5.43% of cell area.
-       Not yet judged on extracted parasitics (runs/first_pass.rst)
+     - open. Clock report on the second pass's routed database (extracted
+       parasitics): 115.0 ps of spread and 393.8 ps of insertion at SS,
+       100.9 ps and 286.6 ps at FF, over all flops and bank pins in both
+       modes. The banks lie from 278.9 to 364.1 ps at SS and the flops from
+       291.3 to 393.8 ps. Hold misses by 5.0 ps at FF on scan inputs, with
+       7,902 buffers, 4.47% of cell area (runs/second_pass.rst)
    * - R10
      - The LSU return crossbar (14 cells a bit), the write data crossbar (9
        cells a bit) and about 6,000 hold buffers put the block near 53,000
@@ -136,8 +137,8 @@ of the models themselves.
        scan netlist's area.
      - cell count of the trial placement (``make place``), then of the
        routed block
-     - open. ``TAG_ENTRIES`` is 32. The first pass has 94,873 cells after
-       the tree and hold repair, far above 50,000 (runs/first_pass.rst)
+     - open. ``TAG_ENTRIES`` is 32. The second pass's routed database has
+       96,174 cells, far above 50,000 (runs/second_pass.rst)
    * - R11
      - The port table put ``clk`` on the west edge and the floorplan put it
        at the middle of the south edge.

@@ -12,16 +12,16 @@ Outline
 -------
 
 The block is a 2:1 rectangle with its long edges north and south. The
-trial placement at 32 tag entries, on RTL from before commit 4a32128, gives
-the figures below. They are not frozen. The block's cell count is well above
-its plan, so the outline may still change, and it is fixed at RTL freeze.
-The LEF abstract gives the final size.
+routed database of the second pass (RTL of commit 3af43b2) gives the
+figures below. The flow still derives the outline from the synthesized
+area at 48% starting utilization, so a later RTL change can move it by a
+fraction of a micron. The LEF abstract will give the final size.
 
 =========== ===========================
-item        trial placement
+item        second pass
 =========== ===========================
-die         250.560 um x 125.280 um
-core        248.400 um x 123.120 um
+die         253.260 um x 126.630 um
+core        251.100 um x 124.470 um
 macro row   y = 66.96 um to 100.56 um
 =========== ===========================
 

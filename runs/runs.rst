@@ -10,19 +10,24 @@ routing's, and DRC is the detailed router's violation count. Cells count
 standard cells without taps and fill, and area is their area. Trials 1 and
 2 and the first full trial ran on the working-tree RTL of their hour.
 
-=================== ============== ======== ======== ==== ======== ======= ====== ===============
-run                 stage reached  WNS (ps) TNS (ps) hold overflow DRC     cells  cell area (um2)
-=================== ============== ======== ======== ==== ======== ======= ====== ===============
-trial 1 (64 tags)   detailed place -87.7    -2,911   --   --       --      77,635 10,222.5
-trial 2 (32 tags)   detailed place -6.6     -6.9     --   --       --      79,186 10,160.7
-trial 3, 4a32128    detailed place -41.2    -41.2    --   --       --      79,965 10,218.2
-first full trial    global route   -105.0   -79,620  4.3  >0 [1]   --      --     --
-first pass, 556c83d detailed route -93.6    -184,328 5.4  53,281   370,112 94,873 12,657.8
-=================== ============== ======== ======== ==== ======== ======= ====== ===============
+===================== ============== ======== ======== ==== ======== ======= ====== ===============
+run                   stage reached  WNS (ps) TNS (ps) hold overflow DRC     cells  cell area (um2)
+===================== ============== ======== ======== ==== ======== ======= ====== ===============
+trial 1 (64 tags)     detailed place -87.7    -2,911   --   --       --      77,635 10,222.5
+trial 2 (32 tags)     detailed place -6.6     -6.9     --   --       --      79,186 10,160.7
+trial 3, 4a32128      detailed place -41.2    -41.2    --   --       --      79,965 10,218.2
+first full trial      global route   -105.0   -79,620  4.3  >0 [1]   --      --     --
+first pass, 556c83d   detailed route -93.6    -184,328 5.4  53,281   370,112 94,873 12,657.8
+second pass, 54e5034  GDS [2]        -159.8   -129,400 -5.0 57,552   300,039 96,174 12,893.7
+===================== ============== ======== ======== ==== ======== ======= ====== ===============
 
 [1] stopped after 23 congestion rounds at the platform's 25% layer
 adjustment. The same placement at 25% read 145,443 overflows before any
 round (runs/congestion.rst).
+
+[2] detailed routing stopped after round 0. Timing and hold are the
+sign-off run's on the routed database with extracted parasitics, and the
+cells are counted in that database.
 
 The records:
 
@@ -35,3 +40,6 @@ The records:
   placement changes tried against it.
 - first_pass.rst: the first pass from synthesis to detailed routing, and
   the whole sign-off run on its clock tree's database.
+- second_pass.rst: the second pass from synthesis to GDS, with the
+  placement and clock tree changes that it tested, and the whole sign-off
+  run on the routed database.

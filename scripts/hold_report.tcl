@@ -17,8 +17,11 @@ source $::env(ULM_HOLD_SDC)
 
 # As in the clock report, scan_en is freed in shift so that OpenSTA times the
 # registers behind the clock gates. Hold then also covers the capture paths.
+# scan_en stays high throughout shift, so its own paths to the SE pins are
+# left out, as sign-off's shift mode leaves them out by case analysis.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }
 set_propagated_clock [all_clocks]
 

@@ -9,27 +9,29 @@ bank arbiter and request crossbar, the return crossbar, and the cache tags
 with their fill path. The block is built flat in ASAP7 as level `ulm`, with
 one clock `clk` at 1.067 GHz (937 ps) and the modes `func` and `shift`.
 
-**The block is not signed off.** The first full pass went through scan,
-the clock tree and hold repair, and reached the first round of detailed
-routing, which ended with 370,112 violations and wrote no database. The
-whole sign-off run was made on the clock tree's database. The design does
-not yet route at the planned utilization (see below and `signoff/pending`).
+**The block is not signed off.** The second pass took the design through
+scan, the clock tree, hold repair and one round of detailed routing to a
+GDS, and the whole sign-off run was made on that routed database. Routing
+is not clean (300,039 router violations after its first round), and
+setup, the clock tree and IR drop miss their targets (see below and
+`signoff/pending`).
 
-![ulm after placement](runs/ulm_place.png)
+![ulm after routing](runs/ulm_route.png)
 
-The picture is the trial placement: the row of eight facing bank pairs
-north of centre, with the channels between them blocked, and the standard
-cells around it.
+The picture is the routed GDS of the second pass: the row of eight facing
+bank pairs north of centre, with the channels between them blocked, and
+the standard cells around it.
 
 ## Targets and results
 
-RTL and bench are those of commit `48bd377` (RTL unchanged since `e1b75b3`);
-`make test` ran in `.ci/run` on commit `516ad1b`. The layout figures come
-from the first full pass: the flow of commit `556c83d` through the clock
-tree, then global routing and one round of detailed routing with the
-settings now in `flow/route.mk` (runs/first_pass.rst). The own checks ran
-on that pass's `4_cts.odb` with placement parasitics. Timing is at SS
-(0.63 V, 100 C) and FF with 5% OCV and the specification's uncertainty.
+The RTL is that of commit `3af43b2`. The layout figures come from the
+second pass, `make signoff` on commit `54e5034`, and the second whole
+sign-off run and the own checks on its routed database, with the pending
+list and the hold report of the commit that adds runs/second_pass.rst. The
+bench figures come from `make test` on `3af43b2` and from that sign-off
+run. Timing is at SS (0.63 V, 100 C), TT and FF with 5% OCV and the
+specification's uncertainty, on parasitics extracted from the routed
+database.
 
 | target | specification | measured | status | run |
 | --- | --- | --- | --- | --- |
@@ -38,18 +40,27 @@ on that pass's `4_cts.odb` with placement parasitics. Timing is at SS
 | bench coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | met | `make test` |
 | bench mutants | 85% of all, 70% in control | 29 of 30, 19 of 20; two survivors argued equivalent | met | `make test` |
 | starting utilization | 48% | 47.99% (scan netlist and macros over the core) | met | `make floorplan-check` |
-| outline | 2:1, long edges north and south | die 252.720 x 126.360 um, core 250.560 x 124.200 um | met, frozen | `make floorplan-check` |
-| SLVT share | 25% of cells at most | 13.8% after the tree and hold repair | met | `make floorplan-check` |
+| outline | 2:1, long edges north and south | die 253.260 x 126.630 um, core 251.100 x 124.470 um | met (moved by the RTL change, see RTL freeze) | `make floorplan-check` |
+| SLVT share | 25% of cells at most | 13.5% in the routed database | met | `make floorplan-check` |
 | scan | every flop on one of 32 chains | 10,134 flops, 32 chains of 314 to 318, shifted through in simulation | met | `make floorplan-check`, `make scan-sim` |
 | reset, four-state | no control output unknown after reset, tag valid bits cleared by a reset in mid-traffic | 15 outputs, 46 checks, all pass (synthesized netlist) | met | `make xreset-sim` |
-| clock insertion and skew | 350 ps and 80 ps at most, both modes | SS 352.1 ps and 70.0 ps, FF 239.9 ps and 52.4 ps (placement parasitics) | **missed** by 2.1 ps | `make clock-report` on `4_cts.odb` |
-| hold | met at SS and FF, both modes; hold buffers under 10% of cell area | worst +5.4 ps (FF, func); 9,426 buffers, 5.43% of cell area | met before routing | `make hold-report` on `4_cts.odb` |
-| setup at SS | met after routing | -93.6 ps after the tree's repair (flow's view) | **missed** | runs/first_pass.rst |
-| cells as placed | about 50,000 | 94,873 after the tree and hold repair | **missed** | `make floorplan-check` |
-| routing | no overflow, DRC clean | 53,281 global overflows; 370,112 violations after one detailed round, no routed database | **missed** | runs/congestion.rst |
-| static IR drop, DRC, LVS, GDS | within 2%, clean | not reached | open | |
-| equivalence, crossings, RTL lint | pass | pass (whole run on `4_cts.odb`) | met | `signoff run` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 12 checks passed, 17 failed or could not run (each in `signoff/pending`), 5 not applicable | **open** | `signoff run` on `4_cts.odb` |
+| gate-level simulation | every bench run from every start | passes on the synthesized and the final netlist | met | `signoff run` |
+| clock insertion and skew | 350 ps and 80 ps at most, both modes | SS 393.8 ps and 115.0 ps, FF 286.6 ps and 100.9 ps | **missed** | `make clock-report` |
+| setup at SS | met | -159.8 ps, 2,833 of 23,100 endpoints (met at TT and FF) | **missed** | `signoff run` |
+| hold | met at SS and FF, both modes; hold buffers under 10% of cell area | -5.0 ps at FF, 15 endpoints; 7,902 buffers, 4.47% of cell area | **missed** | `signoff run`, `make hold-report` |
+| cells as placed | about 50,000 | 96,174 in the routed database | **missed** | `make floorplan-check` |
+| routing | no overflow, DRC clean | 57,552 global overflows; 300,039 violations after detailed routing's first round | **missed** | runs/second_pass.rst |
+| DRC, LVS | clean | DRC 7,137 violations in 68 of 338 windows; LVS 2,814 shorts | **missed** | `signoff run` |
+| static IR drop | 2% per rail, 1.8 mW a macro | 7.83% VDD, 7.77% VSS (macros at their Liberty power, 127 mW in all) | **missed** | `signoff run` |
+| equivalence, crossings, RTL lint, structure | pass | pass | met | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks passed, 7 open, 5 not applicable | **open** | `make signoff` |
+
+The whole sign-off run on the routed database (`make signoff`, second
+run, with `signoff/pending` as committed here) ended `SIGNOFF OPEN ulm (not
+signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks,
+electrical; not applicable: frozen, antenna, rebuilt, levels, faults`.
+Every open check has its row and figure in `signoff/pending`, as do the
+project's own clock report, hold report and cell count.
 
 ## What is closed and what is open
 
@@ -60,37 +71,38 @@ counterexamples as directed bench tests, the full-size RTL with
 `TAG_ENTRIES` = 32, the self-checking testbench with its twelve runs and
 reference model, coverage and mutants in CI, the constraints of both modes,
 scan insertion and stitching of 32 chains, the clock tree with the bank
-clock pins joined after it, hold repair, and the flow's stages to GDS
-(`make final`) with the whole sign-off run and the project's own scripts
-(`make signoff`). Detailed routing has not yet finished on this design, so
-`make final` has not yet produced a GDS.
+clock pins joined after it, hold repair, the flow's stages to GDS
+(`make final`) and the whole sign-off run with the project's own scripts
+(`make signoff`).
 
 Open, in the order we expect to take them:
 
 - Routing. The design does not route at the planned utilization. Global
-  routing at a 10% layer adjustment leaves 53,281 gcell overflows (145,443
-  at the platform's 25%), along the bank row's south edge under pairs 0 to
-  4, in those pairs' channels and along the LSU edge, and one round of
-  detailed routing ended with 370,112 violations and wrote no database
-  (runs/congestion.rst, runs/first_pass.rst). Wider channels did not help. The crossbars' cells
-  and the bank nets meet under the west half of the row, so the next step
-  is their placement there (regions or a revised pair order) before any
-  change of outline.
-- Setup at SS. After the tree's repair the flow read -93.6 ps. The worst paths are clock gate enables (up to 17
-  logic levels, with each gate clocked about 65 ps ahead of its flops), the
-  request crossbar's write registers and the L2 inputs into the fill
-  buffer's gates.
-- The clock tree. Insertion is 352.1 ps at SS against 350, with the spread
-  at 70.0 ps, before routing (runs/clock_tree.rst).
-- Hold was met before routing with 9,426 buffers (5.43% of cell area); it
-  has not been judged on extracted parasitics.
-- Gate-level simulation from an all-ones start fails: the bank model's
-  same-row check fires at the first clock edge, before reset has acted,
-  because the request registers power up with both enables set on row 127.
-  Holding the bank enables off while `rst_n` is low is the RTL change this
-  report calls for; it was found after the routed run had started and is
-  not in the frozen RTL.
-- Cell count (review finding R10): 94,873 cells after the tree and hold repair against about 50,000 planned.
+  routing at a 10% layer adjustment leaves 57,552 gcell overflows, mostly
+  on the horizontal layers, in the north band over pairs 0 to 4 (bank read
+  data), along the south edge at the LSU pins and in the west half of the
+  south band, while M7 is under a fifth used. Detailed routing stops after
+  its first round (62 minutes), which leaves 300,039 violations, and the
+  LVS shorts and DRC markers come from them. Lower placement density helped
+  global routing a little (135,639 to 120,654 overflows at the stricter
+  judging adjustment), padding did not (runs/second_pass.rst,
+  runs/congestion.rst).
+- Setup at SS, -159.8 ps. The worst paths are clock gate enables (the
+  collector port's map gate), as in the first pass.
+- The clock tree. Extracted, the insertion is 393.8 ps and the skew 115.0 ps
+  at SS. The latest sinks are flops on wide leaf nets (up to 60 um), and
+  three banks now land early after the join's refinement
+  (runs/second_pass.rst). The sign-off clock check also finds 15 port
+  registers up to 57.5 ps from the mean (limit 46.9) and clock slew of
+  79.8 ps at TT on 4 flops (limit 60).
+- Hold at FF, -5.0 ps on 15 scan inputs of collector input registers.
+- IR drop, 7.8%. The sign-off run takes each bank's power from its Liberty
+  (127 mW for all 16, against 1.8 mW a macro in the plan) and feeds each
+  rail at its 12 M9 pin shapes.
+- Electrical: 576 pins over the slew limit at SS (worst 505 ps against 320).
+- Cell count (review finding R10): 96,174 against about 50,000 planned.
+- `scan_en` is driven through a chain of about 70 buffers (3.1 ns). Neither
+  sign-off mode times it, so the tester must allow for it.
 - Two surviving mutants (the clock gates' registered reset, inverted or
   tied off) are argued equivalent in `doc/design_review.rst`, because no
   flop behind a gate has a reset. No tool has confirmed the argument.
@@ -99,13 +111,19 @@ Open, in the order we expect to take them:
 
 ## RTL freeze
 
-The RTL is frozen at commit `e1b75b3` (files under `rtl/`, unchanged since).
-The outline that the frozen RTL gives at 48% starting utilization is a die
-of 252.720 x 126.360 um (31,934 um2) with a core of 250.560 x 124.200 um
-(31,120 um2), 47.99% starting utilization (scan flops and macros counted).
-Later RTL changes need a reason from a report, a review or a failing test.
-The first such change is already known: the gate-level simulation fails
-from an all-ones start (see `signoff/pending`).
+The RTL was frozen at commit `e1b75b3`. The outline that it gave at 48%
+starting utilization was a die of 252.720 x 126.360 um (31,934 um2) with a
+core of 250.560 x 124.200 um (31,120 um2). Later RTL changes need a reason
+from a report, a review or a failing test. One has been made since:
+
+| commit | change | reason |
+| --- | --- | --- |
+| `3af43b2` | bank ports held off while `rst_n` is low | gate-level simulation from an all-ones start: both ports of a bank enabled on one row at the first edge, before reset acted |
+
+The flow derives the outline from the synthesized area at 48%, so that
+change moved it to a die of 253.260 x 126.630 um (32,070 um2) and a core of
+251.100 x 124.470 um (31,254 um2), still at 47.99%. The outline is not yet
+fixed in the flow.
 
 The specification's limits file sets `cells = 100000`, twice the planned
 size, which lets the size check pass at up to 150,000 synthesized cells.
@@ -121,14 +139,14 @@ is corrected.
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks of the bench |
 | `make flow-ci` | synthesis, floorplan with scan flops, power grid and global placement with the chains stitched, the flow's own checks and `signoff run --early` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage to GDS; each stage is redone when the contents of its inputs change |
-| `make signoff` | `make final`, then the whole `signoff run` and the project's own scripts below; hours, outside CI |
+| `make signoff` | `make final`, then the whole `signoff run` and the project's own scripts below; about three hours on 15 cores, outside CI. `RECORD=--record` writes the run's figures to `runs/signoff.csv` |
 | `make floorplan-check` | holds a placed or routed database to the floorplan and scan targets (outline, utilization, bank row, keep-outs, pins, layers, Vt mix, chains) |
 | `make clock-report`, `make hold-report` | arrival at every flop and bank clock pin, and hold with the hold buffers' area, in both modes at SS and FF |
 | `make scan-sim`, `make xreset-sim` | the scan shift simulation through all 32 chains, and the four-state reset simulation in Icarus; each has a `-fails` target that shows it failing on a broken netlist |
 | `make model` | both Murphi models (needs the Debian package `rumur`; not part of CI) |
 
-`.ci/run` runs `make test` and `make flow-ci` and took 18 minutes
-on 15 cores, from an empty build folder. Build results go to `build/`,
+`.ci/run` runs `make test` and `make flow-ci` and took 16 minutes
+on 15 cores, from an empty build folder (commit `dea07d9`). Build results go to `build/`,
 which can be a link to a cache folder.
 
 ## Tools
