@@ -164,5 +164,7 @@ What went unchecked
 The pass did not measure padding's effect on the detailed router alone.
 The outline follows the synthesized area at 48%, so the RTL change moved it
 from 252.720 x 126.360 um to 253.260 x 126.630 um. The ``scan_en`` buffer
-chain and the macros' power, which comes from their Liberty (127 mW for the
-16 banks, against 1.8 mW a macro in the plan), were read but not changed.
+chain was read but not changed. Each bank draws 6.2 mW in the sign-off
+power run by its Liberty, and the limits file's 1.8 mW is added on top
+(127 mW for the 16 banks), where the requirements plan 1.8 mW a macro, so
+the IR drop was not judged at the planned macro power.

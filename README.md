@@ -51,7 +51,7 @@ database.
 | cells as placed | about 50,000 | 96,174 in the routed database | **missed** | `make floorplan-check` |
 | routing | no overflow, DRC clean | 57,552 global overflows; 300,039 violations after detailed routing's first round | **missed** | runs/second_pass.rst |
 | DRC, LVS | clean | DRC 7,137 violations in 68 of 338 windows; LVS 2,814 shorts | **missed** | `signoff run` |
-| static IR drop | 2% per rail, 1.8 mW a macro | 7.83% VDD, 7.77% VSS (macros at their Liberty power, 127 mW in all) | **missed** | `signoff run` |
+| static IR drop | 2% per rail, 1.8 mW a macro | 7.83% VDD, 7.77% VSS, with 8.0 mW a bank (see the open list) | **missed** | `signoff run` |
 | equivalence, crossings, RTL lint, structure | pass | pass | met | `signoff run` |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks passed, 7 open, 5 not applicable | **open** | `make signoff` |
 
@@ -96,9 +96,12 @@ Open, in the order we expect to take them:
   registers up to 57.5 ps from the mean (limit 46.9) and clock slew of
   79.8 ps at TT on 4 flops (limit 60).
 - Hold at FF, -5.0 ps on 15 scan inputs of collector input registers.
-- IR drop, 7.8%. The sign-off run takes each bank's power from its Liberty
-  (127 mW for all 16, against 1.8 mW a macro in the plan) and feeds each
-  rail at its 12 M9 pin shapes.
+- IR drop, 7.8%. The sign-off run feeds each rail at its 12 M9 pin shapes
+  and gives each bank 6.2 mW from its Liberty plus the 1.8 mW of the
+  specification's limits file, 8.0 mW in all. The requirements plan 1.8 mW a macro, so the limits file adds the
+  planned power on top of the Liberty's instead of standing for it. This
+  stays listed until the limit is corrected, and the grid is not yet
+  judged at 1.8 mW a bank.
 - Electrical: 576 pins over the slew limit at SS (worst 505 ps against 320).
 - Cell count (review finding R10): 96,174 against about 50,000 planned.
 - `scan_en` is driven through a chain of about 70 buffers (3.1 ns). Neither
