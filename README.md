@@ -148,8 +148,8 @@ is corrected.
 | `make scan-sim`, `make xreset-sim` | the scan shift simulation through all 32 chains, and the four-state reset simulation in Icarus; each has a `-fails` target that shows it failing on a broken netlist |
 | `make model` | both Murphi models (needs the Debian package `rumur`; not part of CI) |
 
-`.ci/run` runs `make test` and `make flow-ci` and took 16 minutes
-on 15 cores, from an empty build folder (commit `dea07d9`). Build results go to `build/`,
+`.ci/run` runs `make test` and `make flow-ci` and took 15 minutes
+on 15 cores, from an empty build folder (commit `992a719`). Build results go to `build/`,
 which can be a link to a cache folder.
 
 ## Tools
