@@ -73,7 +73,9 @@ times. It found 4,215 endpoints (worst -64.3 ps, at collector input
 registers) and inserted 7,902 buffers, against 9,426 in the first pass. A
 trial that let hold repair use the kit's HB delay cells inserted only 466
 of them and stopped with hold unmet (-17.9 ps at a bank's mask input), and
-was dropped.
+was dropped. The message of commit 194e53b also blames them for 2.7 ns of
+setup misses with ``scan_en`` free. Those misses are on the ``scan_en``
+buffer chain below and appear without the delay cells too.
 
 ``scan_en`` itself is now driven through a chain of about 70 buffers
 (3.1 ns from the port to the last clock gate), which repair_design built
