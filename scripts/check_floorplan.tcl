@@ -28,10 +28,21 @@ proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# outline: 2:1 with the long edges north and south
-set aspect [expr {[$die dx] / double([$die dy])}]
-report [expr {abs($aspect - 2.0) < 0.001 && $::env(ULM_ASPECT) == 2.0}] outline \
-  [format "die %.3f x %.3f um, aspect %.3f, ULM_ASPECT %s" [um [$die dx]] [um [$die dy]] $aspect $::env(ULM_ASPECT)]
+# outline: the frozen die and core, 2:1 with the long edges north and south
+set want_die {0 0 253.260 126.630}
+set want_core {1.080 1.080 252.180 125.550}
+set have_die [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [um $v] }]
+set have_core [lmap v [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { format %.3f [um $v] }]
+set frozen 1
+foreach have [concat $have_die $have_core [split $::env(DIE_AREA)] [split $::env(CORE_AREA)]] \
+    want [concat $want_die $want_core $want_die $want_core] {
+  if {$have eq "" || abs($have - $want) > 0.0005} {
+    set frozen 0
+  }
+}
+report $frozen outline \
+  [format "die %s (frozen %s), core %s (frozen %s), aspect %.3f" $have_die $want_die $have_core $want_core \
+    [expr {[$die dx] / double([$die dy])}]]
 
 # utilization at the start: the synthesized netlist with every flop counted
 # as its scan flop, plus the macros, over this core
@@ -52,9 +63,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set placed_area [expr {$placed_area + [$master getWidth] * double([$master getHeight])}]
 }
-report [expr {abs($start - 48.0) <= 1.0 && $::env(ULM_UTILIZATION) == 0.48}] utilization \
-  [format "%.2f%% at the start (target 48 +- 1, ULM_UTILIZATION %s), %.2f%% in this database" \
-    $start $::env(ULM_UTILIZATION) [expr {100 * $placed_area / $core_area}]]
+# The outline is frozen, so a changed netlist moves the starting
+# utilization, which is reported and not judged.
+puts [format "INFO utilization: %.2f%% at the start (48%% at RTL freeze), %.2f%% in this database" \
+  $start [expr {100 * $placed_area / $core_area}]]
 
 # banks: k west and facing east, k+8 east and facing west, pairs in order
 set banks [ulm_banks $::env(RESULTS_DIR)/1_banks.txt]

@@ -12,8 +12,12 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# The bank's Liberty carries its own power (about 6.2 mW a bank on the
+# workload), and the check adds macro_mw to it, so nothing is added here.
+# The drop is then judged at more than the 1.8 mW a macro that the
+# specification takes.
 [power]
-macro_mw.fakeregfile_128x64 = 1.8
+macro_mw.fakeregfile_128x64 = 0.0
 
 # core clock
 [[timing.clock]]
@@ -85,3 +89,10 @@ max = 2.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 7
+
+# outline frozen at RTL freeze: die 253.260 x 126.630 um, 2:1, sized at 48%
+# starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 32070.0
+max = 32071.0
