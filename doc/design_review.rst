@@ -4,7 +4,11 @@ Design review
 The plan of the block was reviewed against the requirements before design
 work started, by reviewers who had no part in it. Concrete cases were worked
 through the plan, and only faults that could be shown were reported. A
-second reading of the corrected plan found six more cases. The table below lists each
+second reading of the corrected plan found six more cases. After RTL freeze
+the plan changed (a fill buffer of one line, the LSU return select built in
+the order of the bank row, a wiring budget and the frozen outline), and a
+reviewer who had no part in it read the changed plan against the
+requirements. Its findings are rows C1 to C9. The table below lists each
 finding with its failing case, its severity, the fix that went into the
 specification (or the reason for none) and the test or run that covers it.
 
@@ -261,6 +265,82 @@ of the models themselves.
        (``model_invalidate_refill``)
      - in the RTL (``ulm_alloc``, ``ulm_tags``), model passes. The bench test
        passes on 3ae8689
+   * - C1
+     - The specification's L2 link restart still granted two fill credits
+       while the interface grants one. L2 built from it sends a second line
+       into the one-line buffer while a drop-on-fill line is still there.
+     - serious
+     - One fill credit throughout, and the testbench fails a second credit
+       pulse before a line has been sent whole.
+     - every bench run (reset check and L2 model), ``make model``
+     - passes (12 of 12 runs)
+   * - C2
+     - The reason given for one fill line (a second miss after an invalidate
+       or a shrink) cannot happen: every wait rule lets at most one miss be
+       outstanding.
+     - minor
+     - The specification states the rule that at most one miss is
+       outstanding and that the next is sent only after the previous fill
+       has been written.
+     - ``make model`` (invariant ``at most one line in the fill buffer``)
+     - model passes with one line
+   * - C3
+     - A fill beat or request credit in the cycle after ``rst_n`` is first
+       sampled low (one-cycle reset) was taken in by the interface's wording,
+       which ignored them only while ``rst_n`` is low.
+     - medium
+     - Both are ignored in every cycle in which ``l2_link_up`` is low, which
+       the RTL already did. The interface says so.
+     - no test yet drives a beat or a credit in the cycle after ``rst_n``
+       is first sampled low
+     - open
+   * - C4
+     - The Reset section said the gate enable takes the inverted ``rst_n``
+       directly, and Reset distribution said it takes a registered copy.
+     - minor
+     - The registered copy throughout. All control state is in ungated
+       flops with a synchronous reset.
+     - ``make xreset-sim``, ``test=reset``
+     - text fixed
+   * - C5
+     - The P4 path budget was not updated for the extra logic level of the
+       row-ordered select and a 230 um worst route (bank 15 to lane 0).
+     - minor
+     - 651 ps of 909 ps at SS, with about 260 ps of margin.
+     - setup at SS in the sign-off run
+     - text fixed; timing in the next full run
+   * - C6
+     - The wiring budget left out the line pick and L2 store request selects
+       (55 bits of every lane to the east end), and assumed LSU pins under
+       their pairs without saying so.
+     - medium
+     - Both are in the budget (about 2,180 of 2,900 tracks at the middle),
+       and the specification places the LSU pins of lanes 2k and 2k+1 under
+       pair k, as ``flow/pins.tcl`` does.
+     - global route of ``3_place`` (runs records)
+     - text fixed
+   * - C7
+     - The usable tracks over the macros ignored the power grid's own share.
+     - minor
+     - About 3,400 over the macros and 6,100 along each edge.
+     - global route of ``3_place``
+     - text fixed
+   * - C8
+     - Figures left from the trial outline (north band, side margins, pins,
+       insertion delay, the flop table's two fill lines).
+     - minor
+     - Redone for the frozen outline.
+     - ``make floorplan-check``
+     - text fixed
+   * - C9
+     - The specification did not say how the floorplan check treats the
+       starting utilization once the outline is frozen.
+     - minor
+     - The check holds the die and core to the frozen numbers and reports
+       the starting utilization without judging it (46.63% with one fill
+       line).
+     - ``make floorplan-check``
+     - passes on the placed database
 
 The counterexamples of F1 to F5 are directed tests of the testbench in
 ``test=model_pipeline`` and ``test=model_cache``. The model page describes

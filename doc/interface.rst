@@ -328,8 +328,8 @@ L2 link
 -------
 
 Both credit counts are kept by their sender and start at zero. The block
-has ``L2_REQ_CREDITS`` (4) request credits at most and a fill buffer of two
-lines.
+has ``L2_REQ_CREDITS`` (4) request credits at most and a fill buffer of one
+line.
 
 ============================= ==========================================================
 event                         behaviour
@@ -337,10 +337,11 @@ event                         behaviour
 reset                         from the first edge at which ``rst_n`` is sampled low,
                               ``l2_link_up`` is low and the block sends no request.
                               The block ignores ``l2_fill_valid`` and
-                              ``l2_req_credit`` while ``rst_n`` is low.
+                              ``l2_req_credit`` in every cycle in which
+                              ``l2_link_up`` is low, which includes the
+                              cycle after ``rst_n`` is first sampled low.
 first cycle after reset       ``l2_link_up`` rises. Its request credit count is zero.
-the two cycles that follow    ``l2_fill_credit`` pulses once in each, granting the two
-                              fill buffer entries
+the cycle that follows        ``l2_fill_credit`` pulses once, granting the fill buffer
 link up                       L2 grants up to four request credits by ``l2_req_credit``
                               pulses, one in each pulse, and one more after each request
                               that it has taken in

@@ -31,16 +31,17 @@ Last run
 --------
 
 The table is the last run of ``make model`` (Rumur 2025.02.02, four
-threads, on the shared project machine).
+threads), with the fill buffer of one line. With two lines the message model
+reached 893,672 states.
 
 =================================== ========= ========== ===========================
 run                                 states    seconds    result
 =================================== ========= ========== ===========================
-message model                       893,672   12         no error, every cover hit
-pipeline model                      1,640,060 53         no error, every cover hit
-six message rules restored          --        0 to 1     each fails as expected
+message model                       482,152   4          no error, every cover hit
+pipeline model                      1,640,060 44         no error, every cover hit
+six message rules restored          --        0 to 2     each fails as expected
 six pipeline rules restored         --        0 to 6     each fails as expected
-whole script                        --        145        pass
+whole script                        --        --         pass
 =================================== ========= ========== ===========================
 
 Message model
@@ -55,7 +56,7 @@ item                        model                   design
 tag entries                 2 (rows 127 and 126)    ``TAG_ENTRIES``, 64 first
 line addresses              2                       2^25
 request credits             4                       4
-fill buffer                 2 lines                 2 lines
+fill buffer                 1 line                  1 line
 beats per line              4                       4
 data                        one bit per line        128 bytes per line
 segments                    one, which may own      eight slots
@@ -72,8 +73,8 @@ reset. It keeps a queue of requests in arrival order, performs stores,
 answers each miss with four beats under its fill credits, and grants
 request credits while the link is up. The link keeps the order of events of
 the interface specification (L2 link). ``l2_link_up`` is low while reset
-holds and rises in the first cycle after it, and two ``l2_fill_credit``
-pulses follow.
+holds and rises in the first cycle after it, and one ``l2_fill_credit``
+pulse follows.
 
 A store writes the complement of the last value stored to its line, so a
 load that returns anything but the latest store is seen. A ghost bit marks
@@ -86,7 +87,7 @@ a fill arrives only for a pending entry of its assertion at the first beat
 line, with a free fill buffer entry, beats in
 order
 request credits stay within 0 to 4 and fill    assertions at every pulse, and two
-credits within 0 to 2, and both sides agree    balance invariants
+credits within 0 to 1, and both sides agree    balance invariants
 on them
 no fill is written into a row that a segment   assertion at every beat written,
 owns, and no cache line is valid or pending    invariant
@@ -295,10 +296,10 @@ rule restored                  what the model finds                             
 ``DROP_ON_FILL``               a miss is sent, L2 reads the line, an invalidate  no stale line valid once an invalidate
                                is accepted, and the fill leaves the line valid   has completed
 ``L2_DROPS_MISSES``            with the link as it was before R6, L2 still       fill credits balance
-                               holds two fill credits after a block reset, and
-                               the block grants two more
-``FILL_CREDITS_AFTER_LINK_UP`` the fill credits are pulsed while the link is     fill credits balance
-                               still low, L2 ignores them, and the first miss
+                               holds its fill credit after a block reset, and
+                               the block grants another
+``FILL_CREDITS_AFTER_LINK_UP`` the fill credit is pulsed while the link is      fill credits balance
+                               still low, L2 ignores it, and the first miss
                                hangs
 ``STORES_TO_L2``               a global store to a line that misses stays in     load does not return the latest store
                                the block, and a later load fetches old data
@@ -472,7 +473,8 @@ change that breaks them shows up.
 - No store ever finds its line pending. The LSU is in order and a missing
   load waits at the head, so only the head load has a pending line. The
   rule that a store waits for a pending fill is never used.
-- The fill buffer never holds more than one line, for the same reason. The
-  second entry (1,024 bits of flops) and the second fill credit are never
-  used while the sequencer waits for each fill.
+- The fill buffer never holds more than one line, for the same reason. With
+  a buffer of two lines, the second entry (1,024 bits of flops) and the
+  second fill credit were never used in any reachable state, so the design
+  and the model now have one line. The invariant is kept.
 - A register entry leaves P2 within five cycles.

@@ -127,7 +127,7 @@ return crossbar           ``ulm_ret_xbar``          steers bank read data to the
                                                     the write data of a compaction copy
 cache tags                ``ulm_tags``              ``TAG_ENTRIES`` tags in flops, fully associative, one
                                                     lookup per cycle, victim choice
-fill path                 ``ulm_fill``              two-line fill buffer, beat writes into the line's row,
+fill path                 ``ulm_fill``              one-line fill buffer, beat writes into the line's row,
                                                     fill credits
 banks                     ``ulm_bank``              wrapper of one ``fakeregfile_128x64``, 16 instances
 collector port            ``ulm_oc_port``           input registers, the register pipe's ``ready``,
@@ -463,13 +463,19 @@ looks the line up again. Because the lanes of each line retire as soon as
 that line hits, a load that spans two lines completes even when the cache has
 only one row.
 
-The fill buffer holds two lines. Beats are buffered and each is written into
-the line's row as a write requester (eight banks, one half each). Once all
-four beats of a line are written, the entry becomes valid (or invalid, if
-drop-on-fill is set), the fill buffer entry is freed and ``l2_fill_credit``
-pulses. The entry changes state at the end of the cycle after the last
+The fill buffer holds one line, and L2 holds the one fill credit that goes
+with it. Beats are buffered and each is written into the line's row as a
+write requester (eight banks, one half each). Once all four beats of a line
+are written, the entry becomes valid (or invalid, if drop-on-fill is set),
+the fill buffer is freed and ``l2_fill_credit`` pulses. The entry changes state at the end of the cycle after the last
 beat's write grant, and the credit pulse comes in the cycle after that, two
 cycles after the grant.
+
+One line is enough because the LSU sequencer waits at its head for the fill
+of each miss, so a second miss is sent only after an invalidate or a shrink
+has left a fill with drop-on-fill in flight. Its fill then waits in L2 for
+the credit that the first fill returns. A second line held 1,024 flops that
+no other case used.
 
 Stores
 ^^^^^^
@@ -586,11 +592,13 @@ and the compaction state are cleared, and all ``ready`` and response
 each of them. The macros keep whatever they hold, which is dead once the
 slots are free.
 
-Every clock gate is open while ``rst_n`` is low. The gate enable is the
-functional enable ORed with the inverted ``rst_n``, so a reset of any length,
-even one cycle, reaches the tags, the fill buffer and all other gated
-flops. The four-state simulation checks that no control output is unknown
-after reset.
+Every clock gate is open from the second cycle of reset on. The gate enable
+is the functional enable ORed with a registered copy of the inverted
+``rst_n`` (see `Reset distribution`_). No flop behind a gate has a reset,
+because all control state, such as the tag valid, pending and drop bits and
+the fill buffer's beat counts and entry, sits in ungated flops with a
+synchronous reset, so a reset of any length, even one cycle, clears it. The
+four-state simulation checks that no control output is unknown after reset.
 
 ``rst_n`` goes straight to the flops and the gate enables without a
 register in between, because such a register would leave ``ready`` high in
@@ -605,7 +613,7 @@ L2 link restart
 The L2 serves all compute units and is not reset with the block, so its
 credit counts would disagree with the block's after a reset in mid-traffic.
 ``l2_link_up`` solves this. It is low during reset, rises in the first cycle
-after reset, and the block then grants its two fill credits. While L2 sees
+after reset, and the block then grants its one fill credit. While L2 sees
 the link low it holds its counts at zero and drops the block's outstanding
 misses, and the block ignores fills and request credits. The exact sequence
 is in the interface specification (L2 link). The message model on the model
@@ -636,7 +644,7 @@ and ``wen_in`` low. Shifting then neither reads nor writes a macro, and the
 shifted request registers cannot present a read and a write of one row.
 
 The clock gates are instantiated in the RTL through ``ulm_clock_gate``,
-which wraps ``ICGx1_ASAP7_75t_L`` with ``scan_en`` on its test enable (``SE``).
+which wraps ``ICGx2_ASAP7_75t_L`` with ``scan_en`` on its test enable (``SE``).
 They sit on the wide register groups (write data, LSU address and store
 data, output data, tags and the fill buffer). ``scan_en`` opens them during
 shift.
@@ -654,19 +662,19 @@ plus the macros' area, over the core area, before the clock tree and
 repairs. The core is inset 1.08 um from the die on every side and its height
 is a whole number of 0.27 um rows.
 
-The trial placement (``make place`` at 32 tag entries, on RTL from before
-commit 4a32128) gives the outline below. It is larger than the 222 um by
-111 um of the pre-synthesis estimate under `Area and outline`_ because the
-netlist is much larger than planned (see `Cells`_). The outline is not
-frozen. It is fixed at RTL freeze from the measured scan netlist.
+The outline was frozen at RTL freeze from the freeze netlist (RTL of commit
+3af43b2) at 48% and is given to the flow as numbers. A later netlist moves
+the starting utilization, which the floorplan check reports, and never the
+outline.
 
-======================= ===========================
-item                    trial placement
-======================= ===========================
-die                     250.560 um x 125.280 um
-core                    248.400 um x 123.120 um
-starting utilization    47.90%
-======================= ===========================
+======================= ===========================================
+item                    frozen outline
+======================= ===========================================
+die                     253.260 um x 126.630 um (32,070.3 um2)
+core                    (1.080, 1.080) to (252.180, 125.550) um,
+                        251.100 um x 124.470 um, 461 rows
+starting utilization    47.99% with the freeze netlist
+======================= ===========================================
 
 Macro row
 ^^^^^^^^^
@@ -678,10 +686,12 @@ pins facing west, across a 5 um routing channel. The pairs stand back to
 back with 1 um between them and run west to east in the order k = 0 to 7.
 The row is 8 x (2 x 8.36 + 5) + 7 x 1 = 181 um wide (181.27 um once the
 offsets are rounded up to whole sites) and 33.6 um high. Its top is aimed at
-81% of the core height, and its south edge is rounded down to a multiple of
-2.16 um from the die origin, which puts every macro pin on an M4 track. In
-the trial outline the row spans y = 66.96 um to 100.56 um and leaves about
-33.6 um on each side. The channels and the gaps beside the macros get
+85.5% of the core height, and its south edge is rounded down to a multiple
+of 2.16 um from the die origin, which puts every macro pin on an M4 track.
+In the frozen outline the row spans y = 73.44 um to 107.04 um and leaves
+about 34.9 um on each side. The row stood at 81% (y = 66.96 um to
+100.56 um) until the wiring budget below showed the north band with
+horizontal tracks to spare and the south band short of them. The channels and the gaps beside the macros get
 placement blockages, because rows there would get no tap cells.
 
 ::
@@ -695,14 +705,104 @@ placement blockages, because rows there would get no tap cells.
    +--------------------------------------------------------------+
    south edge: LSU pins, clk at the middle
 
-The band north of the row (about 23.6 um in the trial outline) holds the collector port registers
+The band north of the row (about 18.5 um in the frozen outline) holds the collector port registers
 and the half-select muxes, so a register read's return path stays inside its
-pair's column. The wider band south of the row (about 65.9 um) holds the LSU
+pair's column. The wider band south of the row (about 72.4 um) holds the LSU
 sequencer, remapping, the arbiter, both crossbars' LSU side and the request
 registers of each bank, placed under their pair. The allocator sits at the
 west end of the south band next to the dispatcher pins, and the tags and fill
 path sit at its east end next to the L2 pins. The macros block M1 to M4
 only, so signals cross the row on M5 to M7.
+
+Wiring budget
+^^^^^^^^^^^^^
+
+Three cuts decide whether the block can be routed: the vertical cut through
+the middle of the bank row (x = 126.6 um), which the horizontal layers M2,
+M4 and M6 must cross, and the horizontal cuts along the row's north and
+south edges, which the vertical layers M3, M5 and M7 must cross. The
+macros block M1 to M4, so only M5 to M7 pass over them. The tracks below
+are counted from the layers' pitches (M2 and M3 36 nm, M4 and M5 48 nm, M6
+and M7 64 nm), less the power grid. Of M2, only half is counted, because
+the cells' pins take the rest. The other layers are counted at 90%, which
+is what global routing leaves after its layer adjustment. Over the macros
+the power grid may take up to a quarter of M5 and a fifth of M7, which
+leaves about 3,400 of the 4,880 tracks there.
+
+================================= ========= ======= ======= ======= ==========
+cut                               length    M2/M3   M4/M5   M6/M7   usable
+================================= ========= ======= ======= ======= ==========
+middle, south band                72.4 um   2,011   1,508   1,131   about 3,180
+middle, over the macros           33.6 um   0       0       524     about 440
+middle, north band                18.5 um   514     385     289     about 810
+row's north or south edge, over   134 um    0       2,790   2,090   about 3,400
+the macros
+same edge, channels and gaps      47 um     1,300   980     730     about 2,700
+================================= ========= ======= ======= ======= ==========
+
+The signals that must cross each cut are counted from the data flow, with
+every unit placed where the floorplan puts it (collector registers above
+their pair, request registers below their bank, LSU lanes under pair l/2,
+fill path at the east end).
+
+================================================ ========= ========= =========
+signals                                          middle    north     south
+                                                 (south    edge      edge
+                                                 band)
+================================================ ========= ========= =========
+bank read data to the half selects               0         1,024     0
+bank read data to the LSU select and the copy    see below 0         1,024
+collector write data and mask to the request     0         528       528
+registers
+request registers to the macros (data, mask,     0         0         1,312
+rows, enables)
+LSU store data to every bank's write select      512       0         0
+LSU return select (below)                        512       0         0
+fill data from the east end to its pairs         128       0         0
+lane compares and lane rows                      about 290 0         0
+line pick and L2 store request selects (55       about 440 0         0
+bits from every lane to the east end)
+collector addresses, arbitration, control        about 300 about 100 about 100
+total                                            about     about     about
+                                                 2,180     1,650     2,960
+usable                                           3,180     6,100     6,100
+================================================ ========= ========= =========
+
+The LSU return select is the line that decides the middle cut. Each lane bit
+selects one of 32 words, and the words come from all eight pairs. Written as
+one flat 32-to-1 AND-OR, synthesis is free to group the 32 words in any
+order, and grouping them by word index pairs words of banks 0 to 7, which
+lie across the whole row. Every lane bit can then cross the middle several
+times (up to 16 words of the other half each), so the flat select alone
+can ask for up to 8,192 tracks (512 lane bits x 16) across a cut that holds
+about 3,200.
+The select is therefore built in the order of the row. Each group of two
+neighbouring pairs ORs its eight words beside the banks, the four group
+results are ORed in a tree whose two halves meet once, and the group and
+tree nets are kept through synthesis. Each lane bit then crosses the middle
+once, 512 in all. The select is the same function as before, with one
+more level of logic than the flat tree. A select kept at each pair and
+ORed in a tree of neighbours was tried as well. It took 4,700 more cells
+in synthesis and routed worse (20,566 against 18,189 overflows in the
+global route of ``3_place`` at a 10% layer adjustment), so groups of two
+pairs stay.
+
+Measured on the placed database with the row at 85.5%, 2,050 to 3,200 nets
+cross the vertical cuts through the south band (2,900 at the middle), more
+than the 2,180 counted above, and 280 to 620 cross those through the north
+band. Each broadcast
+(the LSU store data above all) is split by buffers into trees whose
+branches run side by side, and each branch crosses the cut. The runs
+records give the counts and the global routes that decided the row's
+position and the select.
+
+The channels are the tightest spot at the row's edges. Each channel carries
+the pins of two banks (2 x 210: 64 read data, 64 write data, 64 mask, two
+rows of 7, two enables and two clocks), and its 5 um hold about 320 vertical
+tracks. The read data leaves north and south, the rest comes from the
+south, so the macros' M6 over the banks is kept for their escape, and the
+power grid over the banks takes no more than about a quarter of M5 and a
+fifth of M7.
 
 Pins and power
 ^^^^^^^^^^^^^^
@@ -716,7 +816,10 @@ west  dispatcher, ``rst_n``, ``scan_en``, scan      M4, M6
 east  L2                                            M4, M6
 ===== ============================================= ==========
 
-The collector pins of lanes 2k and 2k+1 lie on the north edge above pair k.
+The collector pins of lanes 2k and 2k+1 lie on the north edge above pair k,
+and the LSU pins of lanes 2k and 2k+1 on the south edge under pair k, both
+in lane order. The narrow control pins of both interfaces sit in a window at
+the middle of their edge.
 Signals route up to M7. The power grid uses M1 and M2 rails along the cell
 rows, M5 straps (which also reach the macros' M4 power pins), M6 and M7
 straps, and an M8 and M9 mesh, with the block's supply pins on M9. M8 and M9
@@ -735,7 +838,8 @@ the 32 macro clock pins (``rclk`` and ``wclk`` of each bank). The tree's
 targets at SS are 320 ps of insertion delay and a 70 ps spread over all sinks
 together, against the specification's 350 ps and 80 ps, in both modes.
 
-About 8,700 of the 10,100 flops sit behind the RTL's 79 clock gates, some
+About 8,700 of the 10,100 flops sit behind the RTL's 79 clock gates (75
+since the fill buffer holds one line, and 9,100 flops in all), some
 of which drive over 500 flops. The tree builder puts every gate on a tree of
 its own and then builds a subtree below each gate, and it balances the two
 only in steps of a whole delay buffer. With the gates as written, the first
@@ -835,16 +939,19 @@ The longest P4 path is the LSU return, from any bank to any lane register.
 item                                             ps at SS
 ================================================ ==========
 macro clock to output, 218 ps typical plus 10%   240
-32-to-1 word select                              180
-wire, up to 200 um                               100
+32-to-1 word select in row order (see            215
+`Wiring budget`_), one level more than a flat
+select
+wire, up to 230 um (bank 15 to lane 0's          115
+register under pair 0)
 setup of the output register                     30
 skew between macro clock pin and output register 35
-OCV on logic and wire, 5%                        15
-total                                            600
+OCV on logic and wire, 5%                        16
+total                                            651
 ================================================ ==========
 
-The path leaves about 300 ps of margin, so the macro's real clock-to-output
-at SS may reach about 550 ps before the path fails.
+The path leaves about 260 ps of margin, so the macro's real clock-to-output
+at SS may reach about 500 ps before the path fails.
 
 Hold buffers
 ^^^^^^^^^^^^
@@ -886,10 +993,10 @@ register write data and mask in P2                                  528
 read rows and tags from P2 to P4                                    90
 LSU input register                                                  1,052
 LSU lane rows, banks and halves in P2 (16 x 12), lane done mask     208
-fill buffer, two lines of 1,024 bits, with entry and beat state     2,070
+fill buffer, one line of 1,024 bits, with entry and beat state      1,046
 slot table and moving segment                                       280
 dispatcher, L2 port, arbiter and other control                      260
-total                                                               7,936
+total                                                               6,912
 =================================================================== ======
 
 Before synthesis, the cells as placed with 64 tag entries were estimated
@@ -955,11 +1062,13 @@ core at 48%, um2                            25,900          24,610
 core, 2:1                                   228 x 114 um    222 x 111 um
 =========================================== =============== ===============
 
-The figures in parentheses are areas in um2. The trial placement's outline
-(see `Outline`_) instead follows from the synthesized netlist. Its core of
-248.400 um x 123.120 um is 30,583 um2, so the 47.90% starting utilization
-stands for about 14,650 um2, of which about 10,150 um2 is cells (flops
-counted as scan flops) and 4,494 um2 is macros.
+The figures in parentheses are areas in um2. The frozen outline (see
+`Outline`_) instead follows from the freeze netlist. Its core of
+251.100 um x 124.470 um is 31,254 um2, so the 47.99% starting utilization
+stands for about 15,000 um2, of which about 10,500 um2 is cells (flops
+counted as scan flops) and 4,494 um2 is macros. The fill buffer of one line
+took out 1,043 flops, and the same outline now starts at 46.63% (synthesis
+of the working tree that followed the freeze, ``make floorplan``).
 
 Pins
 ^^^^
@@ -974,9 +1083,9 @@ west  dispatcher (83), ``rst_n``, ``scan_en``, 32 scan inputs and outputs   149
 east  L2 requests and credits (66), fills (265), fill credit, link state    333
 ===== ===================================================================== =======
 
-With pins on every second track of both layers, the trial outline's
-248 um edge takes about 4,500 pins (M5 at 48 nm and M7 at 64 nm pitch) and
-its 123 um edge about 2,200 (M4 at 48 nm and M6 at 64 nm). The north edge is
+With pins on every second track of both layers, the frozen outline's
+251 um edge takes about 4,560 pins (M5 at 48 nm and M7 at 64 nm pitch) and
+its 124 um edge about 2,270 (M4 at 48 nm and M6 at 64 nm). The north edge is
 therefore about 36% full.
 Above each macro pair, the 194 pins of its two lanes (read data of both
 ports, write data and two mask bits) use about half of the 23 um they have.
@@ -995,7 +1104,7 @@ Insertion delay
 ^^^^^^^^^^^^^^^
 
 The farthest sinks, at the north corners, are about 124 um across and 123 um
-up from the ``clk`` pin in the trial outline. About seven buffer levels at
+up from the ``clk`` pin in the frozen outline. About seven buffer levels at
 40 ps each at SS, plus the root wire, give the 320 ps target for insertion
 delay, 30 ps below the
 specification's 350 ps. The 70 ps spread target leaves 10 ps to the

@@ -1,4 +1,6 @@
-// Fill buffer: two lines of four beats, written into the cache row beat by beat.
+// Fill buffer: one line of four beats, written into the cache row beat by beat.
+// L2 holds one fill credit, and the LSU waits at its head for each miss, so a second
+// line would only help when an invalidate leaves an old fill in flight.
 // The request to the arbiter is registered from the next state, so the grant that
 // advances the buffer only feeds the last mux before the registers.
 module ulm_fill (
@@ -26,11 +28,9 @@ module ulm_fill (
   output logic [5:0]   fill_entry
 );
 
-  logic            receive_line;
-  logic            write_line;
-  logic [1:0][5:0] line_entry;
-  logic [1:0][2:0] arrived;
-  logic [1:0][2:0] written;
+  logic [5:0] line_entry;
+  logic [2:0] arrived;
+  logic [2:0] written;
 
   // The beat data goes straight into its slot, and the bookkeeping follows a cycle later
   // from registered copies of the beat fields, off the input ports' timing.
@@ -64,67 +64,59 @@ module ulm_fill (
   end
 
   // Next state
-  (* keep *) logic            receive_line_next;
-  (* keep *) logic            write_line_next;
-  (* keep *) logic [1:0][5:0] line_entry_next;
-  (* keep *) logic [1:0][2:0] arrived_next;
-  (* keep *) logic [1:0][2:0] written_next;
-  logic            last_write;
+  (* keep *) logic [5:0] line_entry_next;
+  (* keep *) logic [2:0] arrived_next;
+  (* keep *) logic [2:0] written_next;
+  logic       last_write;
 
-  assign last_write = write_grant && written[write_line] == 3'd3;
+  assign last_write = write_grant && written == 3'd3;
 
+  // A line's beats all arrive before its credit goes back, so a beat never lands in
+  // the cycle that frees the line.
   always_comb begin
-    receive_line_next = receive_line;
-    write_line_next = write_line;
     line_entry_next = line_entry;
     arrived_next = arrived;
     written_next = written;
     if (beat_seen) begin
-      line_entry_next[receive_line] = beat_entry;
-      arrived_next[receive_line] = arrived[receive_line] + 3'd1;
-      if (beat_last) begin
-        receive_line_next = !receive_line;
-      end
+      line_entry_next = beat_entry;
+      arrived_next = arrived + 3'd1;
     end
     if (write_grant) begin
       if (last_write) begin
-        written_next[write_line] = 3'd0;
-        arrived_next[write_line] = 3'd0;
-        write_line_next = !write_line;
+        written_next = 3'd0;
+        arrived_next = 3'd0;
       end else begin
-        written_next[write_line] = written[write_line] + 3'd1;
+        written_next = written + 3'd1;
       end
     end
   end
 
   // Registered request. Beat b goes to banks 0 to 7 or 8 to 15 by b[0], half b[1].
   logic [1:0] beat_next;
-  logic [7:0] select;
+  logic [3:0] select;
   logic       request_next;
 
-  assign beat_next = written_next[write_line_next][1:0];
-  assign request_next = arrived_next[write_line_next] != written_next[write_line_next];
+  assign beat_next = written_next[1:0];
+  assign request_next = arrived_next != written_next;
 
   (* keep *) logic write_request_next;
   (* keep *) logic [6:0] write_row_next;
   (* keep *) logic [15:0] write_banks_next;
   (* keep *) logic [1:0] write_halves_next;
-  (* keep *) logic [7:0] select_next;
+  (* keep *) logic [3:0] select_next;
   (* keep *) logic fill_done_next;
   (* keep *) logic [5:0] fill_entry_next;
 
   assign write_request_next = request_next;
-  assign write_row_next = ~{1'b0, line_entry_next[write_line_next]};
+  assign write_row_next = ~{1'b0, line_entry_next};
   assign write_banks_next = {{8{request_next && beat_next[0]}}, {8{request_next && !beat_next[0]}}};
   assign write_halves_next = {request_next && beat_next[1], request_next && !beat_next[1]};
-  assign select_next = 8'h01 << {write_line_next, beat_next};
+  assign select_next = 4'h1 << beat_next;
   assign fill_done_next = last_write;
-  assign fill_entry_next = line_entry[write_line];
+  assign fill_entry_next = line_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      receive_line <= 1'b0;
-      write_line <= 1'b0;
       line_entry <= '0;
       arrived <= '0;
       written <= '0;
@@ -132,12 +124,10 @@ module ulm_fill (
       write_row <= 7'd0;
       write_banks <= 16'h0000;
       write_halves <= 2'b00;
-      select <= 8'h00;
+      select <= 4'h0;
       fill_done <= 1'b0;
       fill_entry <= 6'd0;
     end else begin
-      receive_line <= receive_line_next;
-      write_line <= write_line_next;
       line_entry <= line_entry_next;
       arrived <= arrived_next;
       written <= written_next;
@@ -151,14 +141,10 @@ module ulm_fill (
     end
   end
 
-  // Beat storage, one clock gate per beat slot. The line that takes a beat is the
-  // receiving line, or the next one when the previous cycle brought a line's last beat.
-  logic [7:0][255:0] beat_data;
-  logic              slot_line;
+  // Beat storage, one clock gate per beat
+  logic [3:0][255:0] beat_data;
 
-  assign slot_line = receive_line ^ (beat_seen && beat_last);
-
-  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     logic         slot_clk;
     logic [255:0] slot_data;
 
@@ -166,7 +152,7 @@ module ulm_fill (
       .clk       (clk),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
-      .enable    (beat_in && {slot_line, l2_fill_beat} == 3'(slot)),
+      .enable    (beat_in && l2_fill_beat == 2'(slot)),
       .gated_clk (slot_clk)
     );
 
@@ -177,11 +163,11 @@ module ulm_fill (
     assign beat_data[slot] = slot_data;
   end
 
-  // One-hot slot select, kept apart from the line pointer so that its fanout stays off the
+  // One-hot beat select, kept apart from the counters so that its fanout stays off the
   // request logic
   always_comb begin
     write_data = 256'd0;
-    for (int slot = 0; slot < 8; slot++) begin
+    for (int slot = 0; slot < 4; slot++) begin
       write_data = write_data | ({256{select[slot]}} & beat_data[slot]);
     end
   end

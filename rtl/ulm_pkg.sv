@@ -1,7 +1,7 @@
 // Shared constants of the unified local memory
 package ulm_pkg;
 
-  localparam int FILL_ENTRIES = 2;
+  localparam int FILL_ENTRIES = 1;
 
   // Dispatcher packet kinds
   localparam logic [3:0] KIND_ALLOCATE = 4'd1;

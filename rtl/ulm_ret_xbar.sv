@@ -29,29 +29,42 @@ module ulm_ret_xbar (
     assign rd1_data[64 * pair +: 64] = ({64{rd1_upper}} & bank_read_data[8 + pair]) | ({64{rd1_lower}} & bank_read_data[pair]);
   end
 
-  // LSU lanes: word w is bank w[3:0], half w[4]
-  logic [31:0][31:0] words;
-
-  for (genvar bank = 0; bank < 16; bank++) begin : g_words
-    assign words[bank] = bank_read_data[bank][31:0];
-    assign words[16 + bank] = bank_read_data[bank][63:32];
-  end
-
-  // Decoded selects keep the 32-to-1 select an AND-OR tree. A lane that takes no data
-  // selects nothing and returns zero.
+  // LSU lanes: word w is bank w[3:0], half w[4]. A lane that takes no data selects
+  // nothing and returns zero.
+  //
+  // The select is built in the order of the bank row, so that few wires cross it.
+  // Each group of two neighbouring pairs ORs its eight words next to the banks, and
+  // the four group results are ORed in a tree whose halves meet once at the middle
+  // of the row. The group and tree nets are kept, so that synthesis cannot regroup
+  // the 32 words across the row.
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     logic [31:0] select;
-    logic [31:0] word;
 
-    always_comb begin
-      word = 32'd0;
-      for (int index = 0; index < 32; index++) begin
-        select[index] = lsu_take[lane] && lsu_word[lane] == 5'(index);
-        word = word | ({32{select[index]}} & words[index]);
+    for (genvar word = 0; word < 32; word++) begin : g_select
+      assign select[word] = lsu_take[lane] && lsu_word[lane] == 5'(word);
+    end
+
+    (* keep *) logic [3:0][31:0] group_word;
+    (* keep *) logic [1:0][31:0] half_word;
+
+    for (genvar group = 0; group < 4; group++) begin : g_group
+      always_comb begin
+        group_word[group] = 32'd0;
+        for (int side = 0; side < 2; side++) begin
+          for (int pair = 2 * group; pair < 2 * group + 2; pair++) begin
+            for (int high = 0; high < 2; high++) begin
+              group_word[group] = group_word[group]
+                                | ({32{select[16 * high + 8 * side + pair]}}
+                                   & bank_read_data[8 * side + pair][32 * high +: 32]);
+            end
+          end
+        end
       end
     end
 
-    assign lsu_data[32 * lane +: 32] = word;
+    assign half_word[0] = group_word[0] | group_word[1];
+    assign half_word[1] = group_word[2] | group_word[3];
+    assign lsu_data[32 * lane +: 32] = half_word[0] | half_word[1];
   end
 
 endmodule

@@ -523,7 +523,9 @@ module ulm_tb;
           fail($sformatf("a ready is low in the first cycle after reset (%05b)", ready_now));
         if (reset_age == 0 && l2_fill_credit !== 1'b0)
           fail("l2_fill_credit pulses in the first cycle after reset, with l2_link_up");
-        if ((reset_age == 1 || reset_age == 2) && l2_fill_credit !== 1'b1)
+        // One pulse grants the one-line fill buffer. A second one before a
+        // line has been sent whole is an error of the L2 model below.
+        if (reset_age == 1 && l2_fill_credit !== 1'b1)
           fail($sformatf("l2_fill_credit is not pulsed in cycle %0d after reset", reset_age + 1));
       end
     end
@@ -1737,6 +1739,115 @@ module ulm_tb;
     check_slot(3);
     check_slot(5);
     check_slot(6);
+    wait_quiet();
+
+    copy_merge_sweep();
+  endtask
+
+  // Copy merge. Each case moves a register row and then a shared row by
+  // releasing the slot below them, with one write to one of the two rows
+  // presented at a chosen cycle. The copy's read cannot be seen at the
+  // ports, so we sweep the write over the whole compaction, whose length is
+  // measured first as the wait of an allocate behind the release. The write
+  // is then granted before the copy's read, in c+1 (merged), in c+2 (held
+  // back by the reserved write ports) and after k has moved. Each write
+  // covers every second bank of its row in one half, so that merged banks
+  // sit beside banks that are not, and four patterns cover every bank and
+  // half.
+  localparam int MERGE_FIRST = -2;
+
+  function automatic bit [15:0] merge_lanes(bit shared, int pattern);
+    bit [15:0] lanes = '0;
+    for (int bank = pattern % 2; bank < 16; bank += 2)
+      if (shared)
+        lanes[bank] = 1;
+      else if (bank < 8)
+        lanes[2 * bank + pattern / 2] = 1;
+    return lanes;
+  endfunction
+
+  function automatic row_t merge_addresses(int pattern);
+    row_t address;
+    for (int l = 0; l < LANES; l++)
+      address[32*l +: 32] = 32'(4 * (16 * (pattern / 2) + l));
+    return address;
+  endfunction
+
+  task automatic copy_merge_window(output int last);
+    longint origin;
+
+    pipeline_layout();
+    origin = cycle + 4;
+    release_at(0, origin);
+    disp_q.push_back('{packet: allocate_packet(2, 1, 0), unchecked: 0});
+    wait_quiet();
+    last = int'(last_disp_done - origin);
+    check_slot(1);
+    check_slot(2);
+    wait_quiet();
+  endtask
+
+  task automatic copy_merge_case(bit shared, int register_index, int pattern, int offset, output int accepted);
+    longint origin;
+    register_bundle_t entry;
+
+    pipeline_layout();
+    origin = cycle + 4;
+    if (shared) begin
+      queue_lsu(OP_SHARED_STORE, 1, merge_lanes(1, pattern), merge_addresses(pattern), random.row(), origin + offset);
+    end else begin
+      entry = with_write(empty_bundle(), 1, register_index, merge_lanes(0, pattern), random.row());
+      entry.not_before = origin + offset;
+      reg_q.push_back(entry);
+    end
+    release_at(0, origin);
+    wait_quiet();
+    accepted = int'((shared ? last_lsu_accept : last_reg_accept) - origin);
+
+    allocate_ok(2, 1, 0);
+    check_slot(1);
+    check_slot(2);
+    wait_quiet();
+  endtask
+
+  task automatic copy_merge_sweep();
+    int last;
+    int accepted;
+    int first[2] = '{1000, 1000};
+    int latest[2] = '{-1000, -1000};
+    string kinds[2] = '{"register writes", "shared stores"};
+
+    test_begin("copy_merge");
+    case_label = "window";
+    copy_merge_window(last);
+    if (last <= 0) begin
+      fail($sformatf("an allocate behind a release completed %0d cycles after the release, which leaves no window to sweep",
+                     last));
+      last = 0;
+    end
+    max_cycles += 12 * (last - MERGE_FIRST + 1) * 200;
+    for (int offset = MERGE_FIRST; offset <= last; offset++)
+      for (int pattern = 0; pattern < 4; pattern++)
+        for (int kind = 0; kind < 3; kind++) begin
+          case_label = $sformatf("%s, lanes %04h, presented %0d cycles after the release",
+                                 kind == 2 ? "shared store" : $sformatf("write of register %0d", kind),
+                                 merge_lanes(kind == 2, pattern), offset);
+          copy_merge_case(kind == 2, kind, pattern, offset, accepted);
+          if (accepted < first[kind / 2])
+            first[kind / 2] = accepted;
+          if (accepted > latest[kind / 2])
+            latest[kind / 2] = accepted;
+        end
+
+    // Ready can hold a write back a few cycles, so the last ones may fall
+    // short of the window's end.
+    case_label = "window";
+    foreach (kinds[k])
+      if (first[k] > 0 || latest[k] < last - 4)
+        fail($sformatf("%s accepted only from %0d to %0d cycles after the release, short of the window of %0d to %0d",
+                       kinds[k], first[k], latest[k], MERGE_FIRST, last));
+    test_end($sformatf("an allocate behind the release completed %0d cycles after it; register writes accepted %0d to %0d and shared stores %0d to %0d cycles after the release, in every bank and half",
+                       last, first[0], latest[0], first[1], latest[1]));
   endtask
 
   // cache, fills and credits

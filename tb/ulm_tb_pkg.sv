@@ -71,6 +71,10 @@ package ulm_tb_pkg;
     bit [31:0] data;
   } l2_event_t;
 
+  // The block's fill buffer holds one line, so it grants one fill credit
+  // after link up (interface specification, L2 link).
+  localparam int FILL_BUFFER_LINES = 1;
+
   // An L2 built to the link rules of the interface. It drives its inputs to
   // the block from the state it had at the end of the previous cycle, as a
   // registered L2 would. It learns of a reset only from l2_link_up, which
@@ -206,13 +210,17 @@ package ulm_tb_pkg;
         credits_owed = credit_limit;
         end
 
-      // fill credits, which can only return for a line already sent whole
+      // Fill credits: one after link up for the one-line fill buffer, and then
+      // one for each line already sent whole, so L2 never holds more than one.
       if (fill_credit) begin
         fill_credits++;
         fill_credits_received++;
-        if (fill_credits_received > 2 + lines_completed)
-          errors.push_back($sformatf("l2_fill_credit pulse %0d with only %0d lines sent whole, so more than two fill credits outstanding",
-                                     fill_credits_received, lines_completed));
+        if (fill_credits_received > FILL_BUFFER_LINES + lines_completed)
+          errors.push_back($sformatf("l2_fill_credit pulse %0d with only %0d lines sent whole, so more than %0d fill credit outstanding",
+                                     fill_credits_received, lines_completed, FILL_BUFFER_LINES));
+        else if (fill_credits > FILL_BUFFER_LINES)
+          errors.push_back($sformatf("L2 holds %0d fill credits, more than the %0d of the fill buffer",
+                                     fill_credits, FILL_BUFFER_LINES));
       end
       if (fill_valid && beat == 4) begin
         filling = 0;

@@ -4,7 +4,7 @@ const
   ENTRIES: 2;
   LINES: 2;
   REQ_CREDITS: 4;
-  FILL_SLOTS: 2;
+  FILL_SLOTS: 1;
   BEATS: 4;
 
   -- Rules as first written can be restored one at a time by setting one of
@@ -26,7 +26,7 @@ type
   SlotOrNone: -1..FILL_SLOTS-1;
 
   TagState: enum { INVALID, PENDING, VALID };
-  Link: enum { IN_RESET, LINK_UP, ONE_CREDIT, RUNNING };
+  Link: enum { IN_RESET, LINK_UP, RUNNING };
   ReqKind: enum { MISS_REQ, STORE_REQ };
   LsuOp: enum { LSU_IDLE, LSU_LOAD, LSU_STORE };
   AllocState: enum { ALLOC_NONE, ALLOC_LOWERED, ALLOC_CHECKED };
@@ -199,8 +199,7 @@ end;
 function granted_fill_credits(): 0..FILL_SLOTS;
 begin
   switch link
-    case RUNNING: return 2;
-    case ONE_CREDIT: return 1;
+    case RUNNING: return FILL_SLOTS;
     else return 0;
   end;
 end;
@@ -430,7 +429,7 @@ begin
   if FILL_CREDITS_AFTER_LINK_UP then
     link := LINK_UP;
   else
-    -- both pulses went out while the link was still low and L2 ignored them
+    -- the pulse went out while the link was still low and L2 ignored it
     link := RUNNING;
   end;
   if L2_DROPS_MISSES then
@@ -439,16 +438,12 @@ begin
 end;
 
 rule "l2_fill_credit pulse after link up"
-  link = LINK_UP | link = ONE_CREDIT
+  link = LINK_UP
 ==>
 begin
   assert l2_fill_credits < FILL_SLOTS "L2 fill credits above the fill buffer size";
   l2_fill_credits := l2_fill_credits + 1;
-  if link = LINK_UP then
-    link := ONE_CREDIT;
-  else
-    link := RUNNING;
-  end;
+  link := RUNNING;
 end;
 
 rule "load hits"
