@@ -28,6 +28,7 @@ model:
 
 include flow/flow.mk
 include flow/sim.mk
+include flow/views.mk
 
 # Every result rebuilt to GDS, then the whole sign-off run in both modes and
 # the project's own scripts. It takes hours, so it runs outside CI. What fails

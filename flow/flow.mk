@@ -23,26 +23,30 @@ FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) constraints/ulm_func.sdc flow/confi
   flow/setup.tcl flow/banks.tcl flow/synth_banks.tcl
 FLOW_FLOORPLAN_INPUTS := flow/layout.mk flow/outline.tcl flow/macros.tcl flow/tapcell.tcl \
   flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-FLOW_PLACE_INPUTS := flow/layout.mk flow/place_timing.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/clock_gates.tcl
+FLOW_PLACE_INPUTS := flow/layout.mk flow/place_timing.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/clock_gates.tcl \
+  flow/scan_tree.tcl
 FLOW_CTS_INPUTS := flow/clock.mk flow/cts.tcl flow/cts_repair.tcl constraints/ulm_func.sdc
 FLOW_ROUTE_INPUTS := flow/route.mk flow/global_route.tcl
+FLOW_ECO_INPUTS := flow/route.mk flow/eco.tcl constraints/ulm_func.sdc
 FLOW_TOOLS = $(shell yosys -V; openroad -version)
 
 # Stage $(1) runs the ORFS targets $(4) unless its key matches the one that
 # its result $(5) was built with. The key hashes the key of stage $(2), the
 # contents of the files $(3), the tool versions and the cells barred here, so
 # a new date alone never reruns a stage.
-flow_stage = @mkdir -p $(FLOW_KEYS); \
+flow_stage = $(call flow_stage_command,$(1),$(2),$(3),$(FLOW_ORFS) $(4),$(5))
+
+flow_stage_command = @mkdir -p $(FLOW_KEYS); \
   sums=$$(cd $(FLOW_ROOT) && sha256sum $(3)) || exit 1; \
   key=$$(printf '%s\n' "$(FLOW_TOOLS)" "$(FLOW_DONT_USE)" "$$(cat $(FLOW_KEYS)/$(2).key 2>/dev/null)" "$$sums" | sha256sum | cut -c1-16); \
   if [ -f $(5) ] && [ "$$key" = "$$(cat $(FLOW_KEYS)/$(1).key 2>/dev/null)" ]; then \
     echo "$(1): up to date, key $$key"; \
   else \
     rm -f $(FLOW_KEYS)/$(1).key; \
-    $(FLOW_ORFS) $(4) && echo $$key > $(FLOW_KEYS)/$(1).key; \
+    ( $(4) ) && echo $$key > $(FLOW_KEYS)/$(1).key; \
   fi
 
-.PHONY: synth floorplan gpl place cts grt route final clock-report hold-report flow-ci flow-checks floorplan-check floorplan-check-fails flow-report route-picture
+.PHONY: synth floorplan gpl place cts grt route eco final clock-report hold-report flow-ci flow-checks floorplan-check floorplan-check-fails flow-report route-picture
 
 synth:
 	$(call flow_stage,synth,none,$(FLOW_SYNTH_INPUTS),clean_synth do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
@@ -62,35 +66,59 @@ cts: place
 grt: cts
 	$(call flow_stage,grt,cts,$(FLOW_ROUTE_INPUTS),do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb)
 
+# The routed database is kept as 5_4_routed.odb, which the ECO stage reads
+# and writes back as 5_route.odb for the final stage.
 route: grt
-	$(call flow_stage,route,grt,$(FLOW_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb)
+	$(call flow_stage_command,route,grt,$(FLOW_ROUTE_INPUTS),$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_routed.odb,$(FLOW_RESULTS)/5_4_routed.odb)
 
-final: route
-	$(call flow_stage,final,route,$(FLOW_ROUTE_INPUTS),do-finish do-gds,$(FLOW_RESULTS)/6_final.gds)
+ECO_REPORTS := $(FLOW_WORK)/eco
+
+eco: route $(FLOW_OBJECTS)/vars.tcl
+	$(call flow_stage_command,eco,route,$(FLOW_ECO_INPUTS),mkdir -p $(ECO_REPORTS) && env ULM_ECO_REPORTS=$(ECO_REPORTS) ULM_FLOW_SDC=$(FLOW_ROOT)/constraints/ulm_func.sdc RESULTS_DIR=$(FLOW_RESULTS) $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 && grep '^eco' $(ECO_REPORTS)/eco.log,$(FLOW_RESULTS)/5_route.sdc)
+
+final: eco
+	$(call flow_stage,final,eco,$(FLOW_ROUTE_INPUTS),do-finish do-gds,$(FLOW_RESULTS)/6_final.gds)
 
 # clock arrivals at every flop and bank clock pin, by mode and corner, on the
 # routed database with its extracted parasitics (an empty SPEF estimates them)
 CLOCK_REPORT_ODB ?= $(FLOW_RESULTS)/6_final.odb
 CLOCK_REPORT_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 
+# summaries in runs/, every pin's figures under the build folder
+REPORT_SUMMARIES := $(FLOW_ROOT)/runs
+REPORT_LISTS ?= $(FLOW_WORK)/reports
+
+# shell words naming a file and the start of its sha256, for the summaries' headers
+report_label = $$(basename $(1)) (sha256 $$(sha256sum $(1) | cut -c1-12))
+report_labels = ULM_DB_LABEL="$(call report_label,$(CLOCK_REPORT_ODB))" \
+  ULM_SPEF_LABEL="$(if $(CLOCK_REPORT_SPEF),$(call report_label,$(CLOCK_REPORT_SPEF)),placement estimates)"
+
 clock-report: $(FLOW_OBJECTS)/vars.tcl
+	@test -f $(CLOCK_REPORT_ODB) || { echo "clock-report: no database at $(CLOCK_REPORT_ODB)"; exit 1; }
+	@mkdir -p $(REPORT_SUMMARIES)/clock_report $(REPORT_LISTS)/clock_report
 	status=0; \
 	for mode in func shift; do \
-	  for corner in slow fast; do \
+	  for corner in SS FF; do \
 	    env ULM_CLOCK_ODB=$(CLOCK_REPORT_ODB) ULM_SPEF=$(CLOCK_REPORT_SPEF) ULM_CLOCK_MODE=$$mode ULM_CLOCK_CORNER=$$corner \
-	      ULM_CLOCK_SDC=$(FLOW_ROOT)/constraints/ulm_$$mode.sdc \
+	      ULM_CLOCK_SDC=$(FLOW_ROOT)/constraints/ulm_$$mode.sdc $(report_labels) \
+	      ULM_CLOCK_SUMMARY=$(REPORT_SUMMARIES)/clock_report/$${mode}_$$corner.txt \
+	      ULM_CLOCK_LIST=$(REPORT_LISTS)/clock_report/$${mode}_$$corner.txt \
 	      $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/clock_report.tcl || status=1; \
 	  done; \
 	done; \
 	exit $$status
 
-# hold after repair, hold buffer area and the bank inputs that needed them
+# hold after repair, hold buffer area and the bank pins behind hold buffers
 hold-report: $(FLOW_OBJECTS)/vars.tcl
+	@test -f $(CLOCK_REPORT_ODB) || { echo "hold-report: no database at $(CLOCK_REPORT_ODB)"; exit 1; }
+	@mkdir -p $(REPORT_SUMMARIES)/hold_report $(REPORT_LISTS)/hold_report
 	status=0; \
 	for mode in func shift; do \
-	  for corner in slow fast; do \
+	  for corner in SS FF; do \
 	    env ULM_HOLD_ODB=$(CLOCK_REPORT_ODB) ULM_SPEF=$(CLOCK_REPORT_SPEF) ULM_HOLD_MODE=$$mode ULM_HOLD_CORNER=$$corner \
-	      ULM_HOLD_SDC=$(FLOW_ROOT)/constraints/ulm_$$mode.sdc \
+	      ULM_HOLD_SDC=$(FLOW_ROOT)/constraints/ulm_$$mode.sdc $(report_labels) \
+	      ULM_HOLD_SUMMARY=$(REPORT_SUMMARIES)/hold_report/$${mode}_$$corner.txt \
+	      ULM_HOLD_LIST=$(REPORT_LISTS)/hold_report/$${mode}_$$corner.txt \
 	      $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/hold_report.tcl || status=1; \
 	  done; \
 	done; \

@@ -1,0 +1,89 @@
+# Timing and electrical ECO on the routed database
+
+source $::env(ULM_VARS)
+set results $::env(RESULTS_DIR)
+set reports $::env(ULM_ECO_REPORTS)
+file mkdir $reports
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $results/5_4_routed.odb
+source $::env(ULM_ROOT)/flow/setup.tcl
+set ::clock_tree_built 1
+source $::env(ULM_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics for both corners. The kit has one set of extraction
+# rules, so both corners read the same SPEF, as in the final report.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $reports/eco_before.spef
+read_spef -corner slow $reports/eco_before.spef
+read_spef -corner fast $reports/eco_before.spef
+
+proc eco_figures {label} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts [format "eco %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $label $setup $hold $slew $cap]
+}
+eco_figures before
+report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_setup_before.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_hold_before.rpt
+
+# Only cells that the repairs add or resize may move.
+remove_fillers
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set cells_before [llength [$block getInsts]]
+
+global_route -start_incremental
+
+# Setup and slew with scan_en held low, as in the functional mode. Hold then
+# sees scan_en free, without scan_en's own paths, which both sign-off modes
+# hold constant.
+set_case_analysis 0 [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin 0
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+eco_figures "after repair, before routing"
+
+# Same router settings as the route stage
+set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $results/5_route.odb
+write_sdc -no_timestamp $results/5_route.sdc
