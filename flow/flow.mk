@@ -46,7 +46,7 @@ flow_stage_command = @mkdir -p $(FLOW_KEYS); \
     ( $(4) ) && echo $$key > $(FLOW_KEYS)/$(1).key; \
   fi
 
-.PHONY: synth floorplan gpl place cts grt route eco final clock-report hold-report flow-ci flow-checks floorplan-check floorplan-check-fails flow-report route-picture
+.PHONY: synth floorplan gpl place cts grt route eco final clock-report hold-report flow-ci flow-checks floorplan-check floorplan-check-fails flow-report route-picture grt-probe
 
 synth:
 	$(call flow_stage,synth,none,$(FLOW_SYNTH_INPUTS),clean_synth do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
@@ -154,6 +154,20 @@ floorplan-check-fails: $(FLOW_OBJECTS)/vars.tcl
 floorplan-check: $(FLOW_OBJECTS)/vars.tcl
 	env ULM_CHECK_ODB=$(FLOORPLAN_CHECK_ODB) \
 	  $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# One global route of a placed database at the flow's layer adjustment, with
+# its congestion picture, to judge a placement before the tree
+GRT_PROBE_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+grt-probe: $(FLOW_OBJECTS)/vars.tcl
+	@test -f $(GRT_PROBE_ODB) || { echo "grt-probe: no database at $(GRT_PROBE_ODB)"; exit 1; }
+	env ULM_PROBE_ODB=$(GRT_PROBE_ODB) ULM_PROBE_REPORT=$(FLOW_WORK)/grt_probe.rpt \
+	  ULM_PROBE_RECTS=$(FLOW_WORK)/grt_probe.rects \
+	  $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/grt_probe.tcl > $(FLOW_WORK)/grt_probe.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/grt_probe.log; exit 1; }
+	grep -A10 "Final congestion report" $(FLOW_WORK)/grt_probe.log | grep -E "^(M[2-7]|Total) "
+	klayout -zz -r $(FLOW_ROOT)/flow/congestion_picture.py -rd report=$(FLOW_WORK)/grt_probe.rpt \
+	  -rd rects=$(FLOW_WORK)/grt_probe.rects -rd png=$(FLOW_WORK)/grt_probe.png
 
 # timing, cells and area after placement, and the picture build/flow/ulm_place.png
 flow-report: place $(FLOW_OBJECTS)/vars.tcl
