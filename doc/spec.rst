@@ -1026,23 +1026,68 @@ cells. The repair figure is the remainder and the least certain line. Each
 tag entry is about 88 cells, so 32 entries give about 50,200 cells as placed
 by this estimate.
 
-The trial placement at 32 tag entries measured the following.
+The estimate above was too low by almost half. The table below compares
+it unit by unit with ``scripts/unit_cells.sh``, which synthesizes each unit
+alone with the flow's libraries (RTL of commit 73670ff, 32 tag entries).
+Units synthesized alone have no buffers for timing, and the sum differs a
+little from the block, which is synthesized flat.
 
-=================================================================== ======
-stage                                                               cells
-=================================================================== ======
-after synthesis (no scan insertion)                                 72,499
-after placement and repair, without taps and macros                 79,186
-clock tree buffers, from a trial tree                               1,425
-hold buffers, from a trial hold repair                              5,198
-total                                                               85,809
-=================================================================== ======
+============================ ======== ======= ===================================================
+unit                         cells    flops   against the estimate
+============================ ======== ======= ===================================================
+request crossbar and         17,988   1,313   estimated 12,800 (write data select 9,200, address
+request registers                             and enable select 2,300, request registers 1,312).
+                                              The LSU store select (16 lanes into each of 32 bank
+                                              halves) takes about 16 cells a bit in place of 9
+return crossbar              13,270   0       estimated 8,200 (LSU select 7,200, half select
+                                              1,000). The LSU select takes about 23 cells a bit
+                                              in place of 14
+LSU sequencer                13,214   3,016   estimated 3,600 (input, lane row and response
+                                              registers 1,780, lane compares 1,800). The
+                                              per-bank views of the served lanes (32 halves x 16
+                                              lanes), the global line pick and the L2 store
+                                              select were not in the estimate
+collector port               4,927    2,244   registers estimated at 2,234, logic not estimated
+                                              on its own
+tags                         3,460    967     estimated 2,800 (32 x 88)
+allocator                    2,770    360     within the estimate's 3,000 for the allocator,
+arbiter                      573      57      arbiter, fill path, L2 port and control, which
+fill path                    1,719    1,067   these four exceed by about 2,400
+L2 port                      361      72
+remapping                    2,248    0       estimated 800
+sum                          60,530   9,096   the estimate's scan netlist, 36,200 at 32 entries
+============================ ======== ======= ===================================================
 
-There are 2,784 tap cells and the 16 macros on top of these. The block
-therefore misses the planned 50,000 cells by about 36,000, even at the low
-end of the accepted range of ``TAG_ENTRIES``, which is why ``TAG_ENTRIES``
-is 32. The estimate above has not yet been compared group by group with the
-synthesized netlist, so it is not known which lines were too low.
+Only the crossbars and the LSU sequencer were read against the RTL for the
+reason of the difference. The other rows give the difference alone.
+
+The flow then adds buffers. In the placement of the wiring probes (see the
+run records, probe C) the block was synthesized flat to 75,868 cells, of
+which 9,744 were synthesis buffers. These are taken out at the floorplan
+(10,285 removed), and timing-driven placement and repair put about 18,000
+buffers back where the wires need them, so the placed block has 84,436
+cells plus 2,982 taps. The second pass added about 1,500 clock tree
+buffers and 7,902 hold buffers to a placement of the same size.
+
+The block's own size is therefore about 94,000 cells as routed, without
+taps and fill (2,982 taps on top), and this replaces the planned 50,000.
+It breaks down as about 60,000 cells of logic and flops, about 18,000
+buffers for the wires, about 1,500 clock buffers and about 8,000 hold
+buffers. The specification's ceiling of 100,000 cells stays above it.
+Nothing was padded and no function was cut to reach it. Three groups of
+flops that look redundant were kept, because each serves the throughput or
+the cycle:
+
+- The LSU store data register in P2 (``att_data``, 512 flops) holds the
+  last access's data while the request register already takes the next
+  request. Without it, the next request waits for the grant, and a shared
+  access every two cycles becomes one every three.
+- The lane compares captured with the request (240 flops) keep 120
+  compares out of the P1 serve-set logic, which is one of the long P1
+  paths.
+- The collector write data in P1 (512 flops) holds a write while the input
+  register takes the next one. A write every two cycles would otherwise
+  need the pipe to stall.
 
 Area and outline
 ^^^^^^^^^^^^^^^^
