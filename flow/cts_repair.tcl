@@ -1,42 +1,69 @@
-# Bank clock pins and timing repair, run after clock_tree_synthesis
+# Clock tree completion and timing repair, run after clock_tree_synthesis
 
 # The tree's latencies feed the port budgets, so the constraints are read
 # again. SDC_FILE is unset by this step.
 set ::clock_tree_built 1
 source $::env(ULM_FLOW_SDC)
-estimate_parasitics -placement
-sta::worst_slack_cmd max
+set block [ord::get_db_block]
 
-proc late_arrival {pin} {
+proc update_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+proc late_arrival {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "no pin $name"
+  }
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} {
-    return ""
+    error "$name has no clock arrival"
   }
   return [$path arrival]
 }
 
-# mean arrival of the flops
-set block [ord::get_db_block]
-set total 0.0
-set flops 0
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set arrival [late_arrival [sta::find_pin "[$inst getName]/CLK"]]
-  if {$arrival eq ""} {
-    error "[$inst getName]/CLK has no clock arrival"
-  }
-  set total [expr {$total + $arrival}]
-  incr flops
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-set mean [expr {$total / $flops}]
-puts [format "clock tree: mean arrival %.1f ps over %d flops" [expr {$mean * 1e12}] $flops]
 
-# A net behind a clock gate carries a gated clock, so only nets that reach
-# the clock port through buffers alone can feed a bank.
+# Flop and bank clock pins below a net, through buffers and gates. The
+# builder's dummy loads (inverters with no output net) are left out.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set output ""
+    if {[string match ICG* [$master getName]]} {
+      set output [$inst findITerm GCLK]
+    } elseif {![$master isBlock] && [string match BUF* [$master getName]]} {
+      set output [$inst findITerm Y]
+    }
+    if {$output eq ""} {
+      if {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} {
+        lappend sinks $iterm
+      }
+    } elseif {[$output getNet] ne "NULL"} {
+      lappend sinks {*}[tree_sinks [$output getNet]]
+    }
+  }
+  return $sinks
+}
+
+update_arrivals
+
+# held sinks
+# A sink of a region too small for a tree of its own joins the tree net
+# nearest to it that drives sinks of its kind: a gate copy joins the nets of
+# the gate copies, a flop the nets of the free flops. The builder also puts
+# delay buffers behind gates, so a flop's net must reach the root through
+# buffers alone.
 proc free_running {net} {
-  while {[llength [$net getBTerms]] == 0} {
+  while {[$net getName] ne "clk_root"} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -51,286 +78,258 @@ proc free_running {net} {
   return 1
 }
 
-proc output_arrival {inst} {
-  set pin [sta::find_pin "[$inst getName]/Y"]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    return ""
-  }
-  return [$path arrival]
-}
-
-# Each bank gets its own clock buffer beside its pins. The buffer hangs on
-# the nearest free-running tree net that arrives 20 to 60 ps ahead of the
-# flops' mean, which leaves room for the buffer and its wire. Joining a leaf
-# directly put up to 90 um of wire on it (440 ps of slew at the bank).
-set candidates {}
-set feeds {}
+set nets {gate {} flop {}}
 foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set kind gate
+  } elseif {[string match SDFH* $master]} {
+    set kind flop
+  } else {
     continue
   }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || ![free_running $net]} {
-    continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && ![dict exists $nets $kind [$net getName]] && [free_running $net]} {
+    dict set nets $kind [$net getName] $net
   }
-  set arrival [output_arrival $inst]
-  if {$arrival eq "" || $arrival < $mean - 200e-12 || $arrival > $mean - 5e-12} {
-    continue
-  }
+}
+foreach entry $::ulm_held_sinks {
+  lassign $entry name pin
+  set inst [$block findInst $name]
   lassign [$inst getLocation] x y
-  lappend feeds [list $net $x $y $arrival]
-  if {$arrival < $mean - 60e-12 || $arrival > $mean - 20e-12} {
-    continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set candidates [dict get $nets gate]
+  } else {
+    set candidates [dict get $nets flop]
   }
-  lappend candidates [list $net $x $y $arrival]
-}
-if {![llength $candidates]} {
-  error "no free-running tree net 20 to 60 ps ahead of the mean"
-}
-puts [format "clock tree: %d tree nets 20 to 60 ps ahead of the mean" [llength $candidates]]
-
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set banks {}
-foreach entry $::ulm_bank_clock_pins {
-  lassign $entry name pin
-  dict lappend banks $name $pin
-}
-set index 0
-set joined {}
-dict for {name pins} $banks {
-  set bank [$block findInst $name]
-  set xs {}
-  set ys {}
-  foreach pin $pins {
-    lassign [[$bank findITerm $pin] getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-
   set best ""
-  foreach candidate $candidates {
-    lassign $candidate net leaf_x leaf_y leaf_arrival
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-      set best_arrival $leaf_arrival
-    }
-  }
-
-  set buffer [odb::dbInst_create $block $buffer_master "bank_clkbuf_$index"]
-  set bank_net [odb::dbNet_create $block "bank_clk_$index"]
-  $bank_net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $bank_net
-  foreach pin $pins {
-    [$bank findITerm $pin] connect $bank_net
-  }
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  dict set joined $name [list $buffer $best_arrival]
-  puts [format "clock tree: %s on bank_clkbuf_%d, fed from %s %.1f um away" $name $index [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-  incr index
-}
-global_connect
-
-# legalise the bank buffers and measure the banks against the flops
-detailed_placement
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-foreach entry $::ulm_bank_clock_pins {
-  lassign $entry name pin
-  set arrival [late_arrival [sta::find_pin "$name/$pin"]]
-  if {$arrival eq ""} {
-    error "$name/$pin has no clock arrival"
-  }
-  puts [format "clock tree: %s/%s at %.1f ps, %+.1f ps from the flops' mean" $name $pin \
-    [expr {$arrival * 1e12}] [expr {($arrival - $mean) * 1e12}]]
-}
-
-# A bank fed from a distant net arrives late (up to 60 ps after the mean in
-# the second pass). Each bank more than ULM_BANK_TOLERANCE ps from the mean
-# is tried on the three tree nets whose estimated arrival comes nearest the
-# mean, and keeps the best of them. The estimate adds to a net's arrival the
-# buffer and wire delay of the first joins, fitted against distance.
-proc bank_arrival {name} {
-  return [late_arrival [sta::find_pin "$name/rclk"]]
-}
-
-proc buffer_distance {buffer x y} {
-  lassign [$buffer getLocation] buffer_x buffer_y
-  return [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-}
-
-set samples {}
-dict for {name entry} $joined {
-  lassign $entry buffer feed_arrival
-  set feed [[$buffer findITerm A] getNet]
-  foreach candidate $feeds {
-    if {[lindex $candidate 0] eq $feed} {
-      lappend samples [list [buffer_distance $buffer {*}[lrange $candidate 1 2]] \
-        [expr {[bank_arrival $name] - $feed_arrival}]]
-    }
-  }
-}
-set count [llength $samples]
-set mean_distance [expr {[tcl::mathop::+ {*}[lmap sample $samples {lindex $sample 0}]] / double($count)}]
-set mean_delay [expr {[tcl::mathop::+ {*}[lmap sample $samples {lindex $sample 1}]] / double($count)}]
-set covariance 0.0
-set variance 0.0
-foreach sample $samples {
-  lassign $sample distance delay
-  set covariance [expr {$covariance + ($distance - $mean_distance) * ($delay - $mean_delay)}]
-  set variance [expr {$variance + ($distance - $mean_distance) ** 2}]
-}
-set slope [expr {$variance > 0 ? $covariance / $variance : 0.0}]
-set offset [expr {$mean_delay - $slope * $mean_distance}]
-puts [format "clock tree: bank feed delay %.1f ps + %.3f ps/um over %d joins" \
-  [expr {$offset * 1e12}] [expr {$slope * 1e12 * [$block getDbUnitsPerMicron]}] $count]
-
-set tolerance [expr {$::env(ULM_BANK_TOLERANCE) * 1e-12}]
-dict for {name entry} $joined {
-  set buffer [lindex $entry 0]
-  set input [$buffer findITerm A]
-  set best [$input getNet]
-  set best_error [expr {abs([bank_arrival $name] - $mean)}]
-  if {$best_error <= $tolerance} {
-    continue
-  }
-  set ranked [lsort -real -index 1 [lmap candidate $feeds {
-    lassign $candidate net x y arrival
-    list $net [expr {abs($arrival + $offset + $slope * [buffer_distance $buffer $x $y] - $mean)}]
-  }]]
-  set start_error $best_error
-  foreach candidate [lrange $ranked 0 2] {
-    set net [lindex $candidate 0]
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set error [expr {abs([bank_arrival $name] - $mean)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
-  $input disconnect
-  $input connect $best
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  puts [format "clock tree: %s fed from %s, %.1f ps from the mean (was %.1f)" $name [$best getName] \
-    [expr {$best_error * 1e12}] [expr {$start_error * 1e12}]]
-}
-
-# skew trim
-# The builder balances gated branches in steps of a whole delay buffer, so
-# some gate copies land up to 85 ps ahead of the latest flops. Sinks more
-# than ULM_SKEW_TARGET ps ahead of the latest one get a buffer in front.
-proc leaf_arrivals {} {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      set pins {rclk wclk}
-    } elseif {[string match SDFH* [$master getName]]} {
-      set pins CLK
-    } else {
-      continue
-    }
-    foreach pin $pins {
-      set net [[$inst findITerm $pin] getNet]
-      dict lappend leaves [$net getName] [list "[$inst getName]/$pin" [late_arrival [sta::find_pin "[$inst getName]/$pin"]]]
-    }
-  }
-  return $leaves
-}
-
-set target [expr {$::env(ULM_SKEW_TARGET) * 1e-12}]
-set leaves [leaf_arrivals]
-set latest 0.0
-dict for {net sinks} $leaves {
-  foreach sink $sinks {
-    set latest [expr {max($latest, [lindex $sink 1])}]
-  }
-}
-# A gate copy whose flops are all early is trimmed ahead of its clock pin,
-# which also moves the gate's enable check later. Other early leaf nets are
-# trimmed in front of their flops.
-proc gate_above {net} {
-  while {1} {
-    set driver ""
+  dict for {net_name net} $candidates {
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
       }
     }
-    if {$driver eq ""} {
-      return ""
+  }
+  if {$best eq ""} {
+    error "no tree net for $name/$pin"
+  }
+  [$inst findITerm $pin] connect $best
+  puts [format "clock tree: %s/%s joins %s, %.1f um away" $name $pin [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+if {[llength $::ulm_held_sinks]} {
+  update_arrivals
+}
+
+# leaf reach
+# The builder hangs each sink on a branch of its last level by count, and
+# where sinks are sparse it reaches 40 to 55 um for some of them (up to 20
+# ps of wire at SS). A sink more than ULM_LEAF_REACH um from its driver
+# moves to the nearest free-running net of the same kind whose driver's
+# output arrives within ULM_LEAF_MATCH ps of its own driver's, if that
+# driver is less than half as far away.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return $driver
+  }
+  return ""
+}
+
+proc distance {inst other} {
+  lassign [$inst getLocation] x y
+  lassign [$other getLocation] other_x other_y
+  return [expr {abs($x - $other_x) + abs($y - $other_y)}]
+}
+
+set reach [expr {$::env(ULM_LEAF_REACH) * [$block getDbUnitsPerMicron]}]
+set match [expr {$::env(ULM_LEAF_MATCH) * 1e-12}]
+set gate_leaves {}
+dict for {name net} [dict get $nets gate] {
+  set driver [driver_of $net]
+  dict set gate_leaves $name [list $net $driver [late_arrival "[$driver getName]/Y"]]
+}
+set flop_leaves {}
+dict for {name net} [dict get $nets flop] {
+  set driver [driver_of $net]
+  dict set flop_leaves $name [list $net $driver [late_arrival "[$driver getName]/Y"]]
+}
+set moved 0
+foreach kind {gate flop} {
+  set leaves [set ${kind}_leaves]
+  dict for {name leaf} $leaves {
+    lassign $leaf net driver arrival
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [distance $inst $driver] <= $reach} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {$kind eq "gate" && ![string match ICG* $master] && ![string match bank_clkbuf_* [$inst getName]]} {
+        continue
+      }
+      if {$kind eq "flop" && ![string match SDFH* $master]} {
+        continue
+      }
+      set best ""
+      set best_distance [expr {[distance $inst $driver] / 2}]
+      dict for {other_name other} $leaves {
+        lassign $other other_net other_driver other_arrival
+        if {abs($other_arrival - $arrival) > $match} {
+          continue
+        }
+        set other_distance [distance $inst $other_driver]
+        if {$other_distance < $best_distance} {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
     }
-    if {![string match BUF* $master]} {
-      return ""
+  }
+}
+puts "clock tree: $moved sinks moved to a nearer leaf net"
+
+# leaf drivers
+# The builder leaves each driver of its last level at the branch point, and
+# where all of a net's sinks lie off to one side they are fed over 40 to
+# 55 um of wire (62 ps of slew at SS on 15 flops). A driver more than
+# ULM_LEAF_REACH um from the centre of its sinks moves there, so the long
+# wire feeds one buffer input instead.
+set recentred 0
+foreach kind {gate flop} {
+  dict for {name leaf} [set ${kind}_leaves] {
+    lassign $leaf net driver arrival
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^(ICG|SDFH|BUF)} [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
     }
-    set net [[$driver findITerm A] getNet]
+    if {![llength $xs]} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
+      $driver setLocation [expr {int($x)}] [expr {int($y)}]
+      $driver setPlacementStatus PLACED
+      incr recentred
+    }
+  }
+}
+puts "clock tree: $recentred leaf drivers moved to the centre of their sinks"
+update_arrivals
+
+# tree balance
+# The trees of the regions and kinds come out up to 50 ps apart, and the
+# gated flops sit one gate delay below their tree. The tree that holds the
+# earliest sink gets one more buffer ahead of its top for as long as that
+# narrows the spread over all sinks, and a buffer that widens it is taken
+# out again.
+proc tree_spans {} {
+  set spans {}
+  foreach buffer $::ulm_region_buffers {
+    set arrivals [lmap sink [tree_sinks [[[[ord::get_db_block] findInst $buffer] findITerm Y] getNet]] {
+      late_arrival [pin_name $sink]
+    }]
+    dict set spans $buffer [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  return $spans
+}
+
+proc overall {spans} {
+  set low ""
+  set high ""
+  dict for {tree span} $spans {
+    lassign $span tree_low tree_high
+    if {$low eq "" || $tree_low < $low} {
+      set low $tree_low
+      set earliest $tree
+    }
+    if {$high eq "" || $tree_high > $high} {
+      set high $tree_high
+    }
+  }
+  return [list $low $high $earliest]
+}
+
+set pad_cell $::env(ULM_TREE_PAD_CELL)
+set pads 0
+set spans [tree_spans]
+lassign [overall $spans] low high earliest
+puts [format "clock tree: sinks %.1f to %.1f ps before tree balance" [expr {$low * 1e12}] [expr {$high * 1e12}]]
+while {$pads < $::env(ULM_TREE_MAX_PADS)} {
+  set input [[$block findInst $earliest] findITerm A]
+  set feed [$input getNet]
+  insert_buffer -buffer_cell $pad_cell -load_pins [get_pins "$earliest/A"] \
+    -buffer_name "clk_pad_$pads" -net_name "clk_pad_net_$pads"
+  update_arrivals
+  set new_spans [tree_spans]
+  lassign [overall $new_spans] new_low new_high new_earliest
+  if {$new_high - $new_low >= $high - $low} {
+    set pad_net [$input getNet]
+    set pad [driver_of $pad_net]
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    update_arrivals
+    break
+  }
+  puts [format "clock tree: %s padded with %s, sinks %.1f to %.1f ps" $earliest $pad_cell \
+    [expr {$new_low * 1e12}] [expr {$new_high * 1e12}]]
+  set spans $new_spans
+  set low $new_low
+  set high $new_high
+  set earliest $new_earliest
+  incr pads
+}
+dict for {tree span} $spans {
+  puts [format "clock tree: %s, sinks %.1f to %.1f ps" $tree {*}[lmap value $span {expr {$value * 1e12}}]]
+}
+
+# banks against the flops
+set total 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set total [expr {$total + [late_arrival "[$inst getName]/CLK"]}]
+    incr flops
+  }
+}
+set mean [expr {$total / $flops}]
+puts [format "clock tree: mean arrival %.1f ps over %d flops" [expr {$mean * 1e12}] $flops]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin {rclk wclk} {
+      set arrival [late_arrival "[$inst getName]/$pin"]
+      puts [format "clock tree: %s/%s at %.1f ps, %+.1f ps from the flops' mean" [$inst getName] $pin \
+        [expr {$arrival * 1e12}] [expr {($arrival - $mean) * 1e12}]]
+    }
   }
 }
 
-set step [expr {$::env(ULM_SKEW_TRIM_DELAY) * 1e-12}]
-set gates {}
-dict for {net sinks} $leaves {
-  set gate [gate_above [[ord::get_db_block] findNet $net]]
-  if {$gate ne ""} {
-    dict lappend gates [$gate getName] {*}[lmap sink $sinks {lindex $sink 1}]
-  }
-}
-set trimmed 0
-set trimmed_gates {}
-dict for {gate arrivals} $gates {
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set last [tcl::mathfunc::max {*}$arrivals]
-  if {$earliest < $latest - $target && $last + $step <= $latest} {
-    insert_buffer -buffer_cell $::env(ULM_SKEW_TRIM_CELL) -load_pins [get_pins "$gate/CLK"] \
-      -buffer_name "skew_trim_$trimmed" -net_name "skew_trim_net_$trimmed"
-    lappend trimmed_gates $gate
-    incr trimmed
-  }
-}
-set gate_count $trimmed
-dict for {net sinks} $leaves {
-  set earliest [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
-  if {$earliest >= $latest - $target || [string match bank_clk_* $net]} {
-    continue
-  }
-  set gate [gate_above [[ord::get_db_block] findNet $net]]
-  if {$gate ne "" && [$gate getName] in $trimmed_gates} {
-    continue
-  }
-  insert_buffer -net $net -buffer_cell $::env(ULM_SKEW_TRIM_CELL) -buffer_name "skew_trim_$trimmed" \
-    -net_name "skew_trim_net_$trimmed"
-  incr trimmed
-}
 detailed_placement
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set arrivals {}
-dict for {net sinks} [leaf_arrivals] {
-  lappend arrivals {*}[lmap sink $sinks {lindex $sink 1}]
-}
-puts [format "clock tree: %d gate copies and %d leaf nets trimmed, sinks now %.1f to %.1f ps" $gate_count [expr {$trimmed - $gate_count}] \
-  [expr {[tcl::mathfunc::min {*}$arrivals] * 1e12}] [expr {[tcl::mathfunc::max {*}$arrivals] * 1e12}]]
+update_arrivals
 
 # The tree as built, for the clock report while repair runs
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # setup and hold repair on the built tree
-estimate_parasitics -placement
 repair_timing_helper -setup
 
 # Hold repair runs with scan_en free, so that the shift paths into SI get

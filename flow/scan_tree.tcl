@@ -236,10 +236,22 @@ for {set index [expr {$repeaters - 1}]} {$index >= 0} {incr index -1} {
 scan_tree_move $driven $port_net
 
 # Repair must leave the tree as built. Connecting a pin to a dont_touch net
-# or instance is refused, so the marks go on last.
+# or instance is refused, so the marks go on last. Leaf nets stay free,
+# because setup repair clones flops, and a clone's SE pin must join its
+# leaf.
 $port_net setDoNotTouch 1
 foreach inst $buffers {
-  [[$inst findITerm Y] getNet] setDoNotTouch 1
+  set net [[$inst findITerm Y] getNet]
+  set inner 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $buffers [$iterm getInst]] < 0} {
+      set inner 0
+      break
+    }
+  }
+  if {$inner} {
+    $net setDoNotTouch 1
+  }
   $inst setDoNotTouch 1
 }
 
