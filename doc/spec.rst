@@ -686,13 +686,16 @@ pins facing west, across a 5 um routing channel. The pairs stand back to
 back with 1 um between them and run west to east in the order k = 0 to 7.
 The row is 8 x (2 x 8.36 + 5) + 7 x 1 = 181 um wide (181.27 um once the
 offsets are rounded up to whole sites) and 33.6 um high. Its top is aimed at
-85.5% of the core height, and its south edge is rounded down to a multiple
+87.5% of the core height, and its south edge is rounded down to a multiple
 of 2.16 um from the die origin, which puts every macro pin on an M4 track.
-In the frozen outline the row spans y = 73.44 um to 107.04 um and leaves
+In the frozen outline the row spans y = 75.60 um to 109.20 um and leaves
 about 34.9 um on each side. The row stood at 81% (y = 66.96 um to
 100.56 um) until the wiring budget below showed the north band with
-horizontal tracks to spare and the south band short of them. The channels and the gaps beside the macros get
-placement blockages, because rows there would get no tap cells.
+horizontal tracks to spare and the south band short of them. Global
+routes of the placement gave 28,847 overflows at 81%, 18,189 at 85.5%
+and 15,054 at 87.5% (see the run records). The channels and the gaps
+beside the macros get placement blockages, because rows there would get no
+tap cells.
 
 ::
 
@@ -705,9 +708,9 @@ placement blockages, because rows there would get no tap cells.
    +--------------------------------------------------------------+
    south edge: LSU pins, clk at the middle
 
-The band north of the row (about 18.5 um in the frozen outline) holds the collector port registers
+The band north of the row (about 16.4 um in the frozen outline) holds the collector port registers
 and the half-select muxes, so a register read's return path stays inside its
-pair's column. The wider band south of the row (about 72.4 um) holds the LSU
+pair's column. The wider band south of the row (about 74.5 um) holds the LSU
 sequencer, remapping, the arbiter, both crossbars' LSU side and the request
 registers of each bank, placed under their pair. The allocator sits at the
 west end of the south band next to the dispatcher pins, and the tags and fill
@@ -732,9 +735,9 @@ leaves about 3,400 of the 4,880 tracks there.
 ================================= ========= ======= ======= ======= ==========
 cut                               length    M2/M3   M4/M5   M6/M7   usable
 ================================= ========= ======= ======= ======= ==========
-middle, south band                72.4 um   2,011   1,508   1,131   about 3,180
+middle, south band                74.5 um   2,069   1,552   1,164   about 3,270
 middle, over the macros           33.6 um   0       0       524     about 440
-middle, north band                18.5 um   514     385     289     about 810
+middle, north band                16.4 um   454     340     255     about 720
 row's north or south edge, over   134 um    0       2,790   2,090   about 3,400
 the macros
 same edge, channels and gaps      47 um     1,300   980     730     about 2,700
@@ -765,7 +768,7 @@ bits from every lane to the east end)
 collector addresses, arbitration, control        about 300 about 100 about 100
 total                                            about     about     about
                                                  2,180     1,650     2,960
-usable                                           3,180     6,100     6,100
+usable                                           3,270     6,100     6,100
 ================================================ ========= ========= =========
 
 The LSU return select is the line that decides the middle cut. Each lane bit
@@ -775,7 +778,7 @@ order, and grouping them by word index pairs words of banks 0 to 7, which
 lie across the whole row. Every lane bit can then cross the middle several
 times (up to 16 words of the other half each), so the flat select alone
 can ask for up to 8,192 tracks (512 lane bits x 16) across a cut that holds
-about 3,200.
+about 3,300.
 The select is therefore built in the order of the row. Each group of two
 neighbouring pairs ORs its eight words beside the banks, the four group
 results are ORed in a tree whose two halves meet once, and the group and
@@ -787,10 +790,10 @@ in synthesis and routed worse (20,566 against 18,189 overflows in the
 global route of ``3_place`` at a 10% layer adjustment), so groups of two
 pairs stay.
 
-Measured on the placed database with the row at 85.5%, 2,050 to 3,200 nets
+Measured on a placed database with the row at 85.5%, 2,050 to 3,200 nets
 cross the vertical cuts through the south band (2,900 at the middle), more
 than the 2,180 counted above, and 280 to 620 cross those through the north
-band. Each broadcast
+band, which at 87.5% holds about 720. Each broadcast
 (the LSU store data above all) is split by buffers into trees whose
 branches run side by side, and each branch crosses the cut. The runs
 records give the counts and the global routes that decided the row's

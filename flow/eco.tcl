@@ -56,7 +56,7 @@ global_route -start_incremental
 # hold constant.
 set_case_analysis 0 [get_ports scan_en]
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT)
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -124,7 +124,7 @@ hold-report: $(FLOW_OBJECTS)/vars.tcl
 	done; \
 	exit $$status
 
-$(FLOW_OBJECTS)/vars.tcl: $(addprefix $(FLOW_ROOT)/flow/,config.mk layout.mk flow.mk)
+$(FLOW_OBJECTS)/vars.tcl: $(addprefix $(FLOW_ROOT)/flow/,config.mk layout.mk clock.mk route.mk flow.mk)
 	$(FLOW_ORFS) vars
 
 # CI: the flow through global placement, its own checks and the early sign-off run

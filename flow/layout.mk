@@ -12,10 +12,10 @@ export PRE_FLOORPLAN_TCL = $(ULM_ROOT)/flow/outline.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # bank row
-# The row top at 85.5% of the core leaves the north band 18.5 um, which its
+# The row top at 87.5% of the core leaves the north band 16.4 um, which its
 # 600 crossing nets need, and gives the south band the rest (see the wiring
 # budget in the specification).
-export ULM_ROW_TOP = 0.855
+export ULM_ROW_TOP = 0.875
 export ULM_CHANNEL = 5.0
 export ULM_PAIR_GAP = 1.0
 export ULM_HALO = 1.08

@@ -27,6 +27,10 @@ D        return select kept at each pair, tree of      20,566    99,012   1,662,
          neighbours (not kept)
 E        as C, LSU lane pins along the whole south     20,568    --       1,645,321  -17.6     88,079   9,092
          edge (not kept)
+third    as C, with the scan_en tree and gate copies   19,148    --       --         -49.8     86,998   9,091
+pass     of at most 24 flops within 16 um (ICGx4
+         SLVT)
+F        as the third pass, row top at 87.5%           15,054    --       --         +0.1      --       9,091
 ======== ============================================= ========= ======== ========== ========= ======== ========
 
 Cells count the placed database with taps (2,982), without the macros.
@@ -58,7 +62,8 @@ through the placed database of C gave::
 against about 3,180 usable horizontal tracks across the south band and 810
 across the north band (the specification's wiring budget). Moving the row
 north (C) gave the south band 6.5 um more and took a third off the
-overflow. A select kept at each pair (D) cost 4,700 cells in synthesis and
+overflow, and moving it to 87.5% (F) took off another fifth while the north
+band stayed clear. A select kept at each pair (D) cost 4,700 cells in synthesis and
 more wire, and spreading the LSU pins over the whole edge (E) lengthened
 the return and store paths. Neither was kept.
 
