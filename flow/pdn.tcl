@@ -6,27 +6,41 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid, supply pins on M9
+# M8 carries no signals, so it runs at half the M9 pitch. That puts three
+# straps of each rail over the bank row.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays above M6 break the cut spacing rules, so these
-# connections get an explicit cut pitch.
+# connections get an explicit cut pitch, in the bank grid too.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Bank macros: their M4 rails join every M5 strap that crosses them. At a
-# 5.4 um pitch each 8.36 um wide macro is crossed by at least one pair.
+# Bank macros
+# The bank grid replaces the core straps over each bank and its halo. Three
+# M5 pairs take the current off the bank's M4 rails, M6 pairs every 8 um
+# join them to one M7 pair in the middle, and that pair lands on the M8
+# straps above. The outer M6 pairs sit at the bank's ends, because M5 ends
+# that hang past the last M6 crossing were the worst spots of the old grid.
+# Offsets run from the bank's lower left corner to a strap's centre, which
+# centres the M5 and M7 pairs on the bank.
 set halo $::env(ULM_HALO)
 define_pdn_grid -name banks -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.384
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 8.0 -offset 0.608
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 3.844
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8} -cut_pitch 0.078
