@@ -841,30 +841,38 @@ the 32 macro clock pins (``rclk`` and ``wclk`` of each bank). The tree's
 targets at SS are 320 ps of insertion delay and a 70 ps spread over all sinks
 together, against the specification's 350 ps and 80 ps, in both modes.
 
-About 8,700 of the 10,100 flops sit behind the RTL's 79 clock gates (75
-since the fill buffer holds one line, and 9,100 flops in all), some
-of which drive over 500 flops. The tree builder puts every gate on a tree of
+About 8,700 of the 10,100 flops sat behind the RTL's 79 clock gates (75
+since the fill buffer holds one line, and 9,100 flops in all), some of
+which drive over 500 flops. The tree builder puts every gate on a tree of
 its own and then builds a subtree below each gate, and it balances the two
 only in steps of a whole delay buffer. With the gates as written, the first
 trial had 480 ps of insertion and 162 ps of spread at SS. So each gate is
-copied after global placement, and each copy takes at most 24 flops that lie
-together and stands at their centre, where a leaf buffer would. The tree is
-then built from one root buffer beside the ``clk`` pin, with SLVT buffers,
-because the port's own driver would otherwise carry the 60 um trunk up to the
-core's centre (about 50 ps at SS). Last, a leaf net whose earliest flop is
-more than 70 ps ahead of the latest sink gets one buffer in front of its
-flops.
+copied after global placement, and each copy takes at most 24 flops within
+16 um (width plus height) and stands at their centre. The copies are SLVT
+``ICGx4``, which take 28 to 37 ps at SS and scale from SS to FF as the tree's
+SLVT buffers do. A copy drives its flops directly and is a leaf of the tree,
+so it is clocked only about 30 ps ahead of its flops, which its enable path
+would otherwise lose.
 
-The macro clock pins are taken off the tree before clock tree synthesis and
-joined to it afterwards at the flops' mean arrival, so one spread covers all
-sinks. Each bank gets its own buffer beside its clock pins, fed from the
-nearest free-running tree net that arrives 20 to 60 ps ahead of the flops'
-mean. We do not clock the macros early to gain setup time. An offset built
-from clock buffers shrinks by about 1.7 times from SS to FF (a lightly
-loaded ``BUFx2`` is about 28 ps at SS and 16 ps at FF), so an offset that is large
-enough at SS no longer covers the macros' hold time at FF and breaks the
-skew limit as well. Hold at the macro inputs is closed with buffers instead
-(see `Hold buffers`_).
+The tree starts at one root buffer beside the ``clk`` pin, because the
+port's own driver would otherwise carry the trunk up to the core's centre
+(about 50 ps at SS). Below it stand six trees, for the gate copies and for
+the free-running flops apart, in the regions south, north, east and west of
+the bank row. The tree builder builds each as an H-tree without sink
+clusters and without its own latency balance, and the flow then moves
+sinks more than 20 um from their driver to a nearer net of the same kind,
+re-centres leaf drivers on their sinks and pads the top of a tree that
+arrives early. Clock wires are estimated on M4 in every step, which came
+within 3 ps on average of the second pass's extracted tree.
+
+Each bank gets an SLVT ``BUFx12f`` beside its clock pins, which is built
+into the tree as a sink of its region, so the macro clock pins take part in
+the same balance as the flops. We do not clock the macros early to gain
+setup time. An offset built from clock buffers shrinks by about 1.7 times
+from SS to FF (a lightly loaded ``BUFx2`` is about 28 ps at SS and 16 ps at
+FF), so an offset that is large enough at SS no longer covers the macros'
+hold time at FF and breaks the skew limit as well. Hold at the macro inputs
+is closed with buffers instead (see `Hold buffers`_).
 
 The macros' outputs change no earlier than about 200 ps after their clock,
 so the paths from the macros into the return crossbar have no hold risk.
