@@ -8,7 +8,8 @@ second reading of the corrected plan found six more cases. After RTL freeze
 the plan changed (a fill buffer of one line, the LSU return select built in
 the order of the bank row, a wiring budget and the frozen outline), and a
 reviewer who had no part in it read the changed plan against the
-requirements. Its findings are rows C1 to C9. The table below lists each
+requirements. Its findings are rows C1 to C9. Rows L1 to L5 are findings
+of the layout passes that changed the plan. The table below lists each
 finding with its failing case, its severity, the fix that went into the
 specification (or the reason for none) and the test or run that covers it.
 
@@ -341,6 +342,52 @@ of the models themselves.
        line).
      - ``make floorplan-check``
      - passes on the placed database
+   * - L1
+     - The second pass's global route left 57,552 overflows at a 10% layer
+       adjustment, mostly on horizontal layers in the north band over pairs
+       0 to 4. The flat 32-to-1 LSU select let synthesis group words of
+       banks across the whole row, which pulled 6,700 of its cells into the
+       north band.
+     - serious
+     - A wiring budget across three cuts; the LSU select built in groups of
+       two neighbouring pairs with kept nets; the bank row moved from 81%
+       to 87.5% of the core.
+     - ``make grt-probe`` on ``3_place`` (runs/wiring.rst)
+     - open: 48,806 to 13,490 overflows at 10% on 3_place, not yet zero
+   * - L2
+     - The block had 96,174 cells against about 50,000 planned, and the
+       estimate had never been compared unit by unit.
+     - serious
+     - One fill line (1,043 flops less); synthesis buffers removed at the
+       floorplan; the specification's size corrected to the units' own
+       count (about 94,000 as routed) with its derivation.
+     - ``scripts/unit_cells.sh``, cell count of each pass
+     - the plan now follows the design; the requirements' 50,000 is missed
+   * - L3
+     - The clock tree missed 350 ps and 80 ps (393.8 and 115.0 ps at SS after
+       extraction): leaf nets up to 60 um wide, gated branches balanced
+       coarsely, banks joined on an estimate.
+     - serious
+     - Gate copies as leaves within 16 um, six regional trees, bank buffers
+       built into the tree, clock wires estimated on M4.
+     - ``make clock-report``
+     - 260.1 ps and 46.7 ps at SS on the tree step's estimates; routed
+       figures to come
+   * - L4
+     - Each bank drew its current through the one or two M5 straps that
+       cross it, and the drop reached 7.8%.
+     - serious
+     - A macro grid over each bank (M5 every 2.7 um, M6 every 8 um, one M7
+       pair) and M8 at half the M9 pitch.
+     - the project's IR analysis and the sign-off ir check
+     - open
+   * - L5
+     - ``scan_en`` reached its last pin through a chain of 71 buffers
+       (3.1 ns at SS), which no mode times.
+     - medium
+     - A designed buffer tree, with its latency in the integration notes.
+     - runs/scan_enable.rst
+     - 0.23 to 0.38 ns at SS on placement estimates
 
 The counterexamples of F1 to F5 are directed tests of the testbench in
 ``test=model_pipeline`` and ``test=model_cache``. The model page describes
