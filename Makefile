@@ -27,13 +27,14 @@ model:
 	model/murphi/run.sh $(BUILD)/model
 
 include flow/flow.mk
+include flow/ir.mk
 include flow/sim.mk
 include flow/views.mk
 
 # Every result rebuilt to GDS, then the whole sign-off run in both modes and
 # the project's own scripts. It takes hours, so it runs outside CI. What fails
 # stands in signoff/pending.
-OWN_CHECKS := floorplan-check clock-report hold-report scan-sim scan-sim-fails xreset-sim xreset-sim-fails
+OWN_CHECKS := floorplan-check clock-report hold-report ir-check ir-check-fails scan-sim scan-sim-fails xreset-sim xreset-sim-fails
 
 # RECORD=--record writes the run's figures to runs/signoff.csv
 RECORD ?=

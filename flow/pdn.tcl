@@ -30,13 +30,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The bank grid replaces the core straps over each bank and its halo. Three
 # M5 pairs take the current off the bank's M4 rails, M6 pairs every 8 um
 # join them to one M7 pair in the middle, and that pair lands on the M8
-# straps above. The outer M6 pairs sit at the bank's ends, because M5 ends
-# that hang past the last M6 crossing were the worst spots of the old grid.
+# straps above. The outer M6 pairs sit at the bank's ends, so that no point
+# of an M5 strap lies more than 4 um from an M6 crossing.
 # Offsets run from the bank's lower left corner to a strap's centre, which
 # centres the M5 and M7 pairs on the bank.
+#
+# At the bank's ends the grid's halo is half the placement halo. pdngen sets
+# no via on a rail that touches the grid's halo, so with the full halo the
+# rails of the cell rows next to the row's placement halo had no via stack
+# along the row, and hold buffers there read up to 27 mV on VSS.
 set halo $::env(ULM_HALO)
+set end_halo [expr {$halo / 2}]
 define_pdn_grid -name banks -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -halo [list $halo $halo $halo $halo]
+  -halo [list $halo $end_halo $halo $end_halo]
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.384
 add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 8.0 -offset 0.608
 add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 3.844
