@@ -19,6 +19,8 @@ trial 3, 4a32128      detailed place -41.2    -41.2    --   --       --      79,
 first full trial      global route   -105.0   -79,620  4.3  >0 [1]   --      --     --
 first pass, 556c83d   detailed route -93.6    -184,328 5.4  53,281   370,112 94,873 12,657.8
 second pass, 54e5034  GDS [2]        -159.8   -129,400 -5.0 57,552   300,039 96,174 12,893.7
+probes A to F [3]     placement      +0.1     --       --   15,054   --      --     --
+third pass, d485ec6   global route   -43.4    -4,843   4.7  18,984   --      93,886 11,977.4
 ===================== ============== ======== ======== ==== ======== ======= ====== ===============
 
 [1] stopped after 23 congestion rounds at the platform's 25% layer
@@ -28,6 +30,13 @@ round (runs/congestion.rst).
 [2] detailed routing stopped after round 0. Timing and hold are the
 sign-off run's on the routed database with extracted parasitics, and the
 cells are counted in that database.
+
+[3] the best of the wiring probes (F, row at 87.5%), judged by one global
+route of ``3_place.odb`` at 10% (runs/wiring.rst).
+
+The third pass's timing is the tree step's database with placement
+parasitics and ``scan_en`` held low; its overflow is global routing's on
+the tree's database.
 
 The records:
 
@@ -43,3 +52,11 @@ The records:
 - second_pass.rst: the second pass from synthesis to GDS, with the
   placement and clock tree changes that it tested, and the whole sign-off
   run on the routed database.
+- wiring.rst: the placement probes after RTL freeze, judged by global
+  routes of the placement, that decided the return select, the synthesis
+  buffers and the row's position.
+- scan_enable.rst: the ``scan_en`` buffer tree against the repair chain.
+- power_grid.rst: the grid over the banks and the project's own IR
+  analysis, calibrated against the sign-off run.
+- third_pass.rst: the third pass to global routing, with the new clock
+  tree, grid and row position.

@@ -9,130 +9,109 @@ bank arbiter and request crossbar, the return crossbar, and the cache tags
 with their fill path. The block is built flat in ASAP7 as level `ulm`, with
 one clock `clk` at 1.067 GHz (937 ps) and the modes `func` and `shift`.
 
-**The block is not signed off.** The second pass took the design through
-scan, the clock tree, hold repair and one round of detailed routing to a
-GDS, and the whole sign-off run was made on that routed database. Routing
-is not clean (300,039 router violations after its first round), and
-setup, the clock tree and IR drop miss their targets (see below and
-`signoff/pending`).
+**The block is not signed off.** The last routed database is still the
+second pass's (RTL of `3af43b2`), which took the design through one round
+of detailed routing to a GDS, with 300,039 router violations left. Since
+then the RTL, floorplan, clock tree, power grid and `scan_en` tree have
+been reworked against its findings, and the third pass has been taken
+through the clock tree to global routing, where overflow remains. It has
+not been routed in detail (see below and `signoff/pending`).
 
 ![ulm after routing](runs/ulm_route.png)
 
-The picture is the routed GDS of the second pass: the row of eight facing
-bank pairs north of centre, with the channels between them blocked, and
-the standard cells around it.
+The picture is the routed GDS of the second pass, with the bank row at 81%
+of the core height. The third pass moves the row to 87.5%.
 
 ## Targets and results
 
-The RTL is that of commit `3af43b2`. The layout figures come from the
-second pass, `make signoff` on commit `54e5034`, and the second whole
-sign-off run and the own checks on its routed database, with the pending
-list and the hold report of the commit that adds runs/second_pass.rst. The
-bench figures come from `make test` on `3af43b2` and from that sign-off
-run. Timing is at SS (0.63 V, 100 C), TT and FF with 5% OCV and the
-specification's uncertainty, on parasitics extracted from the routed
-database.
+Two sets of figures stand in the table. Layout figures marked "second
+pass" come from `make signoff` on commit `54e5034` (RTL `3af43b2`) and the
+whole sign-off run on its routed database. Figures marked "third pass"
+come from `make grt` on the tree that commits `680c847` to `d485ec6`
+hold (runs/third_pass.rst), with placement parasitics and no extraction. Bench figures come from `signoff run
+--only lock,design,bench,coverage,mutants` on the RTL of `73670ff`. Timing
+is at SS (0.63 V, 100 C), TT and FF with 5% OCV and the specification's
+uncertainty.
 
 | target | specification | measured | status | run |
 | --- | --- | --- | --- | --- |
 | sustained mix (cycles per mix) | 2.0 at most | 2.00 | met on RTL | bench `test=workload` |
 | conflict-free register read latency | 7 cycles at most | 5 in every run | met on RTL | bench, every run |
-| bench coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | met | `make test` |
+| bench coverage | 90% of lines and branches | 99.35% of lines, 98.99% of branches | met | `make test` |
 | bench mutants | 85% of all, 70% in control | 29 of 30, 19 of 20; two survivors argued equivalent | met | `make test` |
-| starting utilization | 48% | 47.99% (scan netlist and macros over the core) | met | `make floorplan-check` |
-| outline | 2:1, long edges north and south | die 253.260 x 126.630 um, core 251.100 x 124.470 um | met (moved by the RTL change, see RTL freeze) | `make floorplan-check` |
-| SLVT share | 25% of cells at most | 13.5% in the routed database | met | `make floorplan-check` |
-| scan | every flop on one of 32 chains | 10,134 flops, 32 chains of 314 to 318, shifted through in simulation | met | `make floorplan-check`, `make scan-sim` |
-| reset, four-state | no control output unknown after reset, tag valid bits cleared by a reset in mid-traffic | 15 outputs, 46 checks, all pass (synthesized netlist) | met | `make xreset-sim` |
-| gate-level simulation | every bench run from every start | passes on the synthesized and the final netlist | met | `signoff run` |
-| clock insertion and skew | 350 ps and 80 ps at most, both modes | SS 393.8 ps and 115.0 ps, FF 286.6 ps and 100.9 ps | **missed** | `make clock-report` |
-| setup at SS | met | -159.8 ps, 2,833 of 23,100 endpoints (met at TT and FF) | **missed** | `signoff run` |
-| hold | met at SS and FF, both modes; hold buffers under 10% of cell area | -5.0 ps at FF, 15 endpoints; 7,902 buffers, 4.47% of cell area | **missed** | `signoff run`, `make hold-report` |
-| cells as placed | about 50,000 | 96,174 in the routed database | **missed** | `make floorplan-check` |
-| routing | no overflow, DRC clean | 57,552 global overflows; 300,039 violations after detailed routing's first round | **missed** | runs/second_pass.rst |
-| DRC, LVS | clean | DRC 7,137 violations in 68 of 338 windows; LVS 2,814 shorts | **missed** | `signoff run` |
-| static IR drop | 2% per rail, 1.8 mW a macro | 7.83% VDD, 7.77% VSS, with 8.0 mW a bank (see the open list) | **missed** | `signoff run` |
-| equivalence, crossings, RTL lint, structure | pass | pass | met | `signoff run` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks passed, 7 open, 5 not applicable | **open** | `make signoff` |
-
-The whole sign-off run on the routed database (`make signoff`, second
-run, with `signoff/pending` as committed here) ended `SIGNOFF OPEN ulm (not
-signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks,
-electrical; not applicable: frozen, antenna, rebuilt, levels, faults`.
-Every open check has its row and figure in `signoff/pending`, as do the
-project's own clock report, hold report and cell count.
+| outline | frozen die 253.260 x 126.630 um (32,070.3 um2), 2:1 | as frozen, given to the flow as numbers | met | `make floorplan-check` |
+| starting utilization | 48% at freeze | 47.99% at freeze; 46.63% with one fill line (reported, not judged) | met | `make floorplan-check` |
+| SLVT share | 25% of cells at most | 15.6% in the third pass's placement | met | `make floorplan-check` |
+| scan | every flop on one of 32 chains | 9,091 flops on 32 chains (third pass placement); shift simulated through every chain on the second pass | met | `make floorplan-check`, `make scan-sim` |
+| reset, four-state | no control output unknown after reset | 15 outputs, 46 checks, all pass (second pass) | met | `make xreset-sim` |
+| cells | about 50,000 in the requirements; the specification now plans about 94,000 as routed from the units' own count | 93,886 in the third pass's tree database; 96,174 routed in the second pass | **missed** against the requirements | `make floorplan-check` |
+| clock insertion and skew | 350 ps and 80 ps at most, both modes | third pass at the tree step: 274.5 / 51.5 ps at SS, 190.2 / 41.0 ps at FF, both modes; second pass extracted: 393.8 / 115.0 ps at SS | open (not routed) | `make clock-report` |
+| setup at SS | met | third pass at global route: -43.4 ps, 614 endpoints; second pass extracted -159.8 ps | **missed** | `make grt`, `signoff run` |
+| hold | met at SS and FF; hold buffers under 10% of cell area | third pass at the tree step: +4.7 ps at FF, 9,589 buffers, 5.84%; second pass -5.0 ps at FF, 4.47% | open | `make hold-report` |
+| routing | no overflow, no violation | third pass 18,984 global overflows at 10%; second pass 300,039 violations after round 0 | **missed** | `make grt`, runs/wiring.rst |
+| DRC, LVS | clean | second pass: DRC 7,137 in 68 of 338 windows, LVS 2,814 shorts | **missed** | `signoff run` |
+| static IR drop | 2% per rail | second pass 7.83% / 7.77% with 8.0 mW a bank; the new grid is measured by the project's own analysis only (third pass, 1.8 mW a bank: 1.47% VDD, 2.05% VSS) | **missed** | `signoff run`, `make ir-check` |
+| `scan_en` latency | stated for the tester | 0.23 to 0.38 ns at SS (placement estimates, second pass placement) | stated | runs/scan_enable.rst |
+| hand-off views | GDS, LEF, Liberty with clock latency, netlist, SPEF, SDC, pin order | built and read back on the second pass's database | built, not signed off | `make views`, `make views-check` |
+| sign-off | SIGNOFF PASS | second pass: SIGNOFF OPEN, 22 checks passed, 7 open | **open** | `make signoff` |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/spec.rst`), the interface
-(`doc/interface.rst`), the review table (`doc/design_review.rst`), two
-Murphi models (`make model`, `doc/models.rst`) and their five
-counterexamples as directed bench tests, the full-size RTL with
-`TAG_ENTRIES` = 32, the self-checking testbench with its twelve runs and
-reference model, coverage and mutants in CI, the constraints of both modes,
-scan insertion and stitching of 32 chains, the clock tree with the bank
-clock pins joined after it, hold repair, the flow's stages to GDS
-(`make final`) and the whole sign-off run with the project's own scripts
-(`make signoff`).
+Closed: the specification (`doc/spec.rst`) with its wiring budget and the
+block's own cell count, the interface (`doc/interface.rst`), the review
+table (`doc/design_review.rst`, with a review of the changed plan and the
+layout findings), two Murphi models (`make model`), the full-size RTL with
+`TAG_ENTRIES` = 32 and a fill buffer of one line, the self-checking
+testbench with its twelve runs, coverage and mutants in CI, the
+constraints of both modes, scan with 32 chains and a designed `scan_en`
+tree, the frozen outline, the flow's stages to GDS with an ECO stage, the hand-off views with their read-back checks
+(`make views`, `make views-check`), the pin order (`doc/pin_order.txt`),
+the integration notes (`doc/integration.rst`) and the clock and hold
+report summaries (`runs/clock_report/`, `runs/hold_report/`, second pass).
 
 Open, in the order we expect to take them:
 
-- Routing. The design does not route at the planned utilization. Global
-  routing at a 10% layer adjustment leaves 57,552 gcell overflows, mostly
-  on the horizontal layers, in the north band over pairs 0 to 4 (bank read
-  data), along the south edge at the LSU pins and in the west half of the
-  south band, while M7 is under a fifth used. Detailed routing stops after
-  its first round (62 minutes), which leaves 300,039 violations, and the
-  LVS shorts and DRC markers come from them. Lower placement density helped
-  global routing a little (135,639 to 120,654 overflows at the stricter
-  judging adjustment), padding did not (runs/second_pass.rst,
-  runs/congestion.rst).
-- Setup at SS, -159.8 ps. The worst paths are clock gate enables (the
-  collector port's map gate), as in the first pass.
-- The clock tree. Extracted, the insertion is 393.8 ps and the skew 115.0 ps
-  at SS. The latest sinks are flops on wide leaf nets (up to 60 um), and
-  three banks now land early after the join's refinement
-  (runs/second_pass.rst). The sign-off clock check also finds 15 port
-  registers up to 57.5 ps from the mean (limit 46.9) and clock slew of
-  79.8 ps at TT on 4 flops (limit 60).
-- Hold at FF, -5.0 ps on 15 scan inputs of collector input registers.
-- IR drop, 7.8%. The sign-off run feeds each rail at its 12 M9 pin shapes
-  and gives each bank 6.2 mW from its Liberty plus the 1.8 mW of the
-  specification's limits file, 8.0 mW in all. The requirements plan 1.8 mW a macro, so the limits file adds the
-  planned power on top of the Liberty's instead of standing for it. This
-  stays listed until the limit is corrected, and the grid is not yet
-  judged at 1.8 mW a bank.
-- Electrical: 576 pins over the slew limit at SS (worst 505 ps against 320).
-- Cell count (review finding R10): 96,174 against about 50,000 planned.
-- `scan_en` is driven through a chain of about 70 buffers (3.1 ns). Neither
-  sign-off mode times it, so the tester must allow for it.
-- Two surviving mutants (the clock gates' registered reset, inverted or
-  tied off) are argued equivalent in `doc/design_review.rst`, because no
-  flop behind a gate has a reset. No tool has confirmed the argument.
-- No ECO stage exists yet, and the hand-off views (LEF, Liberty with clock
-  latency at every port, pin order) are not built.
+- Routing. Global routing of the placement went from 48,806 overflows
+  (second pass) to 13,490 at a 10% layer adjustment, by building the LSU
+  return select in the order of the bank row, removing synthesis buffers
+  and moving the row north (runs/wiring.rst). What is left lies in the
+  south band under pairs 1 and 2, where the LSU lane address registers,
+  their compares and the store data broadcast meet, and in the channels of
+  pairs 6 and 7. Detailed routing is not started until global routing is
+  clear, so the round-0 stop in `flow/route.mk` stays and the third pass
+  has no routed database.
+- The clock tree meets 350 ps and 80 ps at the tree step of the third pass
+  (274.5 and 51.5 ps at SS, placement parasitics), and waits for routing
+  and extraction. Setup at the tree step misses by 43.4 ps on the write
+  data registers of banks 15 and 9.
+- Hold at FF, clock slew and port skew, electrical slew, DRC and LVS are
+  judged on the second pass's unfinished route and wait for a routed
+  third pass.
+- IR drop. The grid over the banks is new (`flow/pdn.tcl`). The sign-off
+  check now takes each bank at its Liberty power (about 6.2 mW, above the
+  requirements' 1.8 mW); the project's own analysis at 1.8 mW stands in
+  where that check fails (1.47% on VDD and 2.05% on VSS on the third pass at 1.8 mW a bank, just over on VSS at a hold buffer next to the bank row's halo).
+- Cells: about 94,000 as routed against the requirements' 50,000
+  (specification, Cells).
+- The ECO stage (`make eco`, `flow/eco.tcl`) has run only its first part
+  (extraction and slew repair) on the second pass's database.
+- The hand-off views and the clock and hold summaries are from the second
+  pass's database; release 1.0 waits for a routed third pass.
+- Two surviving mutants in the clock gate wrapper are argued equivalent;
+  a copy merge sweep over every bank was added to the bench and does not
+  kill them (`doc/design_review.rst`).
 
 ## RTL freeze
 
-The RTL was frozen at commit `e1b75b3`. The outline that it gave at 48%
-starting utilization was a die of 252.720 x 126.360 um (31,934 um2) with a
-core of 250.560 x 124.200 um (31,120 um2). Later RTL changes need a reason
-from a report, a review or a failing test. One has been made since:
+The RTL was frozen at commit `e1b75b3`, and the outline at 48% from the
+freeze netlist is now fixed in the flow (die 253.260 x 126.630 um, core
+from 1.080 um to 252.180 x 125.550 um). Later RTL changes need a reason
+from a report, a review or a failing test:
 
 | commit | change | reason |
 | --- | --- | --- |
-| `3af43b2` | bank ports held off while `rst_n` is low | gate-level simulation from an all-ones start: both ports of a bank enabled on one row at the first edge, before reset acted |
-
-The flow derives the outline from the synthesized area at 48%, so that
-change moved it to a die of 253.260 x 126.630 um (32,070 um2) and a core of
-251.100 x 124.470 um (31,254 um2), still at 47.99%. The outline is not yet
-fixed in the flow.
-
-The specification's limits file sets `cells = 100000`, twice the planned
-size, which lets the size check pass at up to 150,000 synthesized cells.
-The requirements plan about 50,000 cells, so the project holds itself to
-that by its own count, and the difference stays listed here until the limit
-is corrected.
+| `3af43b2` | bank ports held off while `rst_n` is low | gate-level simulation from an all-ones start |
+| `73670ff` | fill buffer of one line; LSU return select in the order of the bank row | the message model never used the second line; the flat select crossed the row several times a bit (runs/wiring.rst) |
 
 ## Use
 
@@ -141,16 +120,18 @@ is corrected.
 | `make test` | the test command: `signoff run signoff/ulm.toml --only lock,design,bench,coverage,mutants`, then the count of bench runs passed and failed |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks of the bench |
 | `make flow-ci` | synthesis, floorplan with scan flops, power grid and global placement with the chains stitched, the flow's own checks and `signoff run --early` |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage to GDS; each stage is redone when the contents of its inputs change |
-| `make signoff` | `make final`, then the whole `signoff run` and the project's own scripts below; about three hours on 15 cores, outside CI. `RECORD=--record` writes the run's figures to `runs/signoff.csv` |
-| `make floorplan-check` | holds a placed or routed database to the floorplan and scan targets (outline, utilization, bank row, keep-outs, pins, layers, Vt mix, chains) |
-| `make clock-report`, `make hold-report` | arrival at every flop and bank clock pin, and hold with the hold buffers' area, in both modes at SS and FF |
-| `make scan-sim`, `make xreset-sim` | the scan shift simulation through all 32 chains, and the four-state reset simulation in Icarus; each has a `-fails` target that shows it failing on a broken netlist |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stage by stage to GDS; each stage is redone when the contents of its inputs change |
+| `make grt-probe` | one global route of `3_place.odb` with its congestion picture, to judge a placement |
+| `make signoff` | `make final`, then the whole `signoff run` and the project's own scripts; hours on 15 cores, outside CI. `RECORD=--record` writes the run's figures to `runs/signoff.csv` |
+| `make views`, `make views-check`, `make views-check-fails` | the hand-off views from the routed database, their read-back checks, and each check failing on a damaged copy |
+| `make floorplan-check` | holds a placed or routed database to the frozen outline and the floorplan and scan targets |
+| `make clock-report`, `make hold-report` | arrival at every flop and bank clock pin, and hold with the hold buffers' area, in both modes at SS and FF, with summaries in `runs/` |
+| `make ir-check` | the project's own static IR analysis at the requirements' 1.8 mW a bank |
+| `make scan-sim`, `make xreset-sim` | the scan shift simulation through all 32 chains, and the four-state reset simulation in Icarus; each has a `-fails` target |
 | `make model` | both Murphi models (needs the Debian package `rumur`; not part of CI) |
 
-`.ci/run` runs `make test` and `make flow-ci` and took 15 minutes
-on 15 cores, from an empty build folder (commit `992a719`). Build results go to `build/`,
-which can be a link to a cache folder.
+`.ci/run` runs `make test` and `make flow-ci` (CI_FIGURE). Build results go
+to `build/`, which can be a link to a cache folder.
 
 ## Tools
 
