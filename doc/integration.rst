@@ -164,10 +164,11 @@ The specification allows the block a static IR drop of 2% per rail (14 mV
 at 0.7 V), measured from its own M9 pins. In a hierarchy the drops of the
 levels add up, so the compute unit's grid up to these pins must fit its own
 share on top of the block's. The second pass measured 7.8% (54.8 mV) on
-VDD at bank 9 in the sign-off run, which counts 6.2 mW for each bank from
-the macro's Liberty plus the specification's 1.8 mW (127 mW for the 16
-banks). That is an open item of the block, and the drop at the planned
-1.8 mW a macro has not been judged. The block draws about 100 mA at 0.7 V
+VDD at bank 9 in the sign-off run, with 8.0 mW a bank and the old grid.
+The grid over the banks has since been rebuilt, and the project's own
+analysis on the third pass reads 1.47% on VDD and 2.05% on VSS at the
+planned 1.8 mW a macro (runs/third_pass.rst). The sign-off run has not yet
+judged the new grid, so the block's share is not yet fixed. The block draws about 100 mA at 0.7 V
 under the sustained workload by the specification's estimate.
 
 Keep-outs and blockages
@@ -214,22 +215,28 @@ its data. The test patterns must come from the netlist view.
 ``scan_en`` is high during shift and low in functional operation. It opens
 every clock gate, and it holds the macros' read and write enables low, so
 a shift leaves the pool unchanged. It reaches the SE pins of the flops and
-clock gates through a chain of buffers that neither sign-off mode times,
+clock gates through a buffer tree of its own (leaves of at most 48 pins,
+eight buffers in series from the port), which neither sign-off mode times,
 since both hold ``scan_en`` constant. The tester must therefore let it
 settle after each change before the next rising edge of ``clk``. The clock
 report in shift mode measures the delay from the port.
 
+The second pass, on its routed database, still had repair's chain of about
+70 buffers. The third pass has the tree, and its figures are from the clock
+tree step's database with placement parasitics (runs/third_pass.rst).
+
 =============================================== ============== ==============
 item                                            SS             FF
 =============================================== ============== ==============
-``scan_en`` to the latest of 10,662 SE pins     3,310.4 ps     1,877.6 ps
-``scan_en`` to the earliest SE pin              37.5 ps        20.4 ps
+``scan_en`` to its latest SE pin, second pass   3,310.4 ps     1,877.6 ps
+``scan_en`` to its latest SE pin, third pass    380.3 ps       266.1 ps
+``scan_en`` to its earliest SE pin, third pass  240.8 ps       154.0 ps
 time ``scan_en`` must stay stable after an edge to be measured to be measured
 shift clock                                     10 ns          10 ns
 =============================================== ============== ==============
 
-At SS a change of ``scan_en`` therefore needs a third of a shift cycle, and
-a capture at the functional 937 ps cannot follow it directly.
+With the tree, a change of ``scan_en`` needs under 0.4 ns at SS plus the SE
+pin's setup time before the next edge, well inside a 10 ns shift cycle.
 
 Hand-off views
 --------------
