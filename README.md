@@ -27,9 +27,10 @@ of the core height. The third pass moves the row to 87.5%.
 Two sets of figures stand in the table. Layout figures marked "second
 pass" come from `make signoff` on commit `54e5034` (RTL `3af43b2`) and the
 whole sign-off run on its routed database. Figures marked "third pass"
-come from `make grt` on the tree that commits `680c847` to `d485ec6`
-hold (runs/third_pass.rst), with placement parasitics and no extraction. Bench figures come from `signoff run
---only lock,design,bench,coverage,mutants` on the RTL of `73670ff`. Timing
+come from `make grt` on the flow of commits `680c847` to `d485ec6`
+(runs/third_pass.rst), with placement parasitics and no extraction.
+Bench figures come from `signoff run --only
+lock,design,bench,coverage,mutants` on the RTL of `73670ff`. Timing
 is at SS (0.63 V, 100 C), TT and FF with 5% OCV and the specification's
 uncertainty.
 
@@ -46,12 +47,12 @@ uncertainty.
 | reset, four-state | no control output unknown after reset | 15 outputs, 46 checks, all pass (second pass) | met | `make xreset-sim` |
 | cells | about 50,000 in the requirements; the specification now plans about 94,000 as routed from the units' own count | 93,886 in the third pass's tree database; 96,174 routed in the second pass | **missed** against the requirements | `make floorplan-check` |
 | clock insertion and skew | 350 ps and 80 ps at most, both modes | third pass at the tree step: 274.5 / 51.5 ps at SS, 190.2 / 41.0 ps at FF, both modes; second pass extracted: 393.8 / 115.0 ps at SS | open (not routed) | `make clock-report` |
-| setup at SS | met | third pass at global route: -43.4 ps, 614 endpoints; second pass extracted -159.8 ps | **missed** | `make grt`, `signoff run` |
+| setup at SS | met | third pass, placement parasitics: -43.4 ps, 614 endpoints; second pass extracted -159.8 ps | **missed** | `make grt`, `signoff run` |
 | hold | met at SS and FF; hold buffers under 10% of cell area | third pass at the tree step: +4.7 ps at FF, 9,589 buffers, 5.84%; second pass -5.0 ps at FF, 4.47% | open | `make hold-report` |
 | routing | no overflow, no violation | third pass 18,984 global overflows at 10%; second pass 300,039 violations after round 0 | **missed** | `make grt`, runs/wiring.rst |
 | DRC, LVS | clean | second pass: DRC 7,137 in 68 of 338 windows, LVS 2,814 shorts | **missed** | `signoff run` |
 | static IR drop | 2% per rail | second pass 7.83% / 7.77% with 8.0 mW a bank; the new grid is measured by the project's own analysis only (third pass, 1.8 mW a bank: 1.47% VDD, 2.05% VSS) | **missed** | `signoff run`, `make ir-check` |
-| `scan_en` latency | stated for the tester | 0.23 to 0.38 ns at SS (placement estimates, second pass placement) | stated | runs/scan_enable.rst |
+| `scan_en` latency | stated for the tester | third pass at the tree step: 0.24 to 0.38 ns at SS, 0.15 to 0.27 ns at FF (placement parasitics) | stated | `make clock-report`, runs/scan_enable.rst |
 | hand-off views | GDS, LEF, Liberty with clock latency, netlist, SPEF, SDC, pin order | built and read back on the second pass's database | built, not signed off | `make views`, `make views-check` |
 | sign-off | SIGNOFF PASS | second pass: SIGNOFF OPEN, 22 checks passed, 7 open | **open** | `make signoff` |
 
