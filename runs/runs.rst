@@ -21,6 +21,7 @@ first pass, 556c83d   detailed route -93.6    -184,328 5.4  53,281   370,112 94,
 second pass, 54e5034  GDS [2]        -159.8   -129,400 -5.0 57,552   300,039 96,174 12,893.7
 probes A to F [3]     placement      +0.1     --       --   15,054   --      --     --
 third pass, d485ec6   global route   -43.4    -4,843   4.7  18,984   --      93,886 11,977.4
+third pass, bebf3ab   global route   -38.5    -4,881   --   18,969   --      94,001 --
 ===================== ============== ======== ======== ==== ======== ======= ====== ===============
 
 [1] stopped after 23 congestion rounds at the platform's 25% layer

@@ -103,6 +103,32 @@ check read 1.47% on VDD and 2.05% on VSS at 1.8 mW a bank, the worst now a
 hold buffer in the row just north of the bank row (14.3 mV), and the banks
 1.6 to 3.0 mV. The sign-off ir check was not run on either grid.
 
+Rerun on the committed flow
+---------------------------
+
+``make flow-report`` had rerun the floorplan and placement with the grid
+of 18b9b55, so ``make grt`` was run once more on commit bebf3ab, whose flow
+is that of 18b9b55, from the floorplan on. Against the first run:
+
+=========================================== ==================== ====================
+figure                                      first run (d485ec6)   rerun (bebf3ab)
+=========================================== ==================== ====================
+cells without taps                          93,886                94,001
+setup, func, placement parasitics           -43.4 ps              -38.5 ps
+hold buffers                                9,589                 9,926
+clock insertion and skew at SS              274.5 / 51.5 ps       287.4 / 67.2 ps
+clock insertion and skew at FF              190.2 / 41.0 ps       201.6 / 52.4 ps
+``scan_en`` to its SE pins, SS (late)       279 to 380 ps         277 to 367 ps
+global route overflow at 10%                18,984                18,969
+own IR check at 1.8 mW a bank               2.04% / 6.25% (fail)  1.93% / 1.99% (pass)
+=========================================== ==================== ====================
+
+The rerun's worst IR point is a clock buffer of the north gate tree at
+the west end (13.5 mV on VDD, 13.9 mV on VSS), and the banks read 1.6 to
+3.0 mV. Its clock spread at SS is 16 ps wider than the first run's, from
+bank pins that arrive up to 42 ps after the flops' mean, within the limit
+but with 13 ps of margin left for extraction.
+
 Not run
 -------
 

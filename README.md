@@ -46,12 +46,12 @@ uncertainty.
 | scan | every flop on one of 32 chains | 9,091 flops on 32 chains (third pass placement); shift simulated through every chain on the second pass | met | `make floorplan-check`, `make scan-sim` |
 | reset, four-state | no control output unknown after reset | 15 outputs, 46 checks, all pass (second pass) | met | `make xreset-sim` |
 | cells | about 50,000 in the requirements; the specification now plans about 94,000 as routed from the units' own count | 93,886 in the third pass's tree database; 96,174 routed in the second pass | **missed** against the requirements | `make floorplan-check` |
-| clock insertion and skew | 350 ps and 80 ps at most, both modes | third pass at the tree step: 274.5 / 51.5 ps at SS, 190.2 / 41.0 ps at FF, both modes; second pass extracted: 393.8 / 115.0 ps at SS | open (not routed) | `make clock-report` |
+| clock insertion and skew | 350 ps and 80 ps at most, both modes | third pass at the tree step: 274.5 / 51.5 ps at SS, 190.2 / 41.0 ps at FF, both modes (rerun on `bebf3ab`: 287.4 / 67.2 and 201.6 / 52.4); second pass extracted: 393.8 / 115.0 ps at SS | open (not routed) | `make clock-report` |
 | setup at SS | met | third pass, placement parasitics: -43.4 ps, 614 endpoints; second pass extracted -159.8 ps | **missed** | `make grt`, `signoff run` |
 | hold | met at SS and FF; hold buffers under 10% of cell area | third pass at the tree step: +4.7 ps at FF, 9,589 buffers, 5.84%; second pass -5.0 ps at FF, 4.47% | open | `make hold-report` |
 | routing | no overflow, no violation | third pass 18,984 global overflows at 10%; second pass 300,039 violations after round 0 | **missed** | `make grt`, runs/wiring.rst |
 | DRC, LVS | clean | second pass: DRC 7,137 in 68 of 338 windows, LVS 2,814 shorts | **missed** | `signoff run` |
-| static IR drop | 2% per rail | second pass 7.83% / 7.77% with 8.0 mW a bank; the new grid is measured by the project's own analysis only (third pass, 1.8 mW a bank: 1.47% VDD, 2.05% VSS) | **missed** | `signoff run`, `make ir-check` |
+| static IR drop | 2% per rail | second pass 7.83% / 7.77% with 8.0 mW a bank; the new grid is measured by the project's own analysis only (third pass rerun on `bebf3ab`, 1.8 mW a bank: 1.93% VDD, 1.99% VSS, within 2%) | **missed** | `signoff run`, `make ir-check` |
 | `scan_en` latency | stated for the tester | third pass at the tree step: 0.24 to 0.38 ns at SS, 0.15 to 0.27 ns at FF (placement parasitics) | stated | `make clock-report`, runs/scan_enable.rst |
 | hand-off views | GDS, LEF, Liberty with clock latency, netlist, SPEF, SDC, pin order | built and read back on the second pass's database | built, not signed off | `make views`, `make views-check` |
 | sign-off | SIGNOFF PASS | second pass: SIGNOFF OPEN, 22 checks passed, 7 open | **open** | `make signoff` |
@@ -91,7 +91,7 @@ Open, in the order we expect to take them:
 - IR drop. The grid over the banks is new (`flow/pdn.tcl`). The sign-off
   check now takes each bank at its Liberty power (about 6.2 mW, above the
   requirements' 1.8 mW); the project's own analysis at 1.8 mW stands in
-  where that check fails (1.47% on VDD and 2.05% on VSS on the third pass at 1.8 mW a bank, just over on VSS at a hold buffer next to the bank row's halo).
+  where that check fails (1.93% on VDD and 1.99% on VSS on the third pass's rerun at 1.8 mW a bank).
 - Cells: about 94,000 as routed against the requirements' 50,000
   (specification, Cells).
 - The ECO stage (`make eco`, `flow/eco.tcl`) has run only its first part
