@@ -292,9 +292,11 @@ of the models themselves.
      - medium
      - Both are ignored in every cycle in which ``l2_link_up`` is low, which
        the RTL already did. The interface says so.
-     - no test yet drives a beat or a credit in the cycle after ``rst_n``
-       is first sampled low
-     - open
+     - ``test=review_link`` drives a fill beat and a request credit in the
+       cycle after a one-cycle ``rst_n`` pulse is sampled low, and checks
+       from the ports that neither is taken in
+     - pass; fails on RTL that counts the credit or takes the beat while
+       the link is down
    * - C4
      - The Reset section said the gate enable takes the inverted ``rst_n``
        directly, and Reset distribution said it takes a registered copy.

@@ -280,6 +280,23 @@ module ulm_tb;
   int write_place = -1;
   longint write_origin = 0;
 
+  // L2 link ports of each cycle, kept while a directed test watches them
+  typedef struct {
+    bit link_up;
+    bit fill_credit;
+    bit req_valid;
+    bit req_credit;
+  } link_sample_t;
+
+  bit link_watch = 0;
+  link_sample_t link_trace[longint];
+
+  // fill beat and request credit driven in one cycle in place of the L2 model's
+  longint stray_cycle = -1;
+  bit [5:0] stray_entry;
+  bit [1:0] stray_beat;
+  bit [255:0] stray_data;
+
   // reporting
 
   function automatic void fail(string message);
@@ -480,6 +497,13 @@ module ulm_tb;
       l2_fill_beat = l2.fill_beat;
       l2_fill_data = l2.fill_data;
     end
+    if (cycle == stray_cycle) begin
+      l2_req_credit = 1'b1;
+      l2_fill_valid = 1'b1;
+      l2_fill_entry = stray_entry;
+      l2_fill_beat = stray_beat;
+      l2_fill_data = stray_data;
+    end
   endtask
 
   task automatic check_cycle();
@@ -531,6 +555,9 @@ module ulm_tb;
     end
     rst_n_previous = rst_n;
     scan_previous = scan_en === 1'b1;
+    if (link_watch)
+      link_trace[cycle] = '{link_up: l2_link_up === 1'b1, fill_credit: l2_fill_credit === 1'b1,
+                            req_valid: l2_req_valid === 1'b1, req_credit: l2_req_credit === 1'b1};
 
     // L2, once the power-up reset has acted on the outputs. A request that the
     // block sends in the cycle in which rst_n falls still goes to L2 with
@@ -2761,6 +2788,116 @@ module ulm_tb;
     // second review case 4
     invalidate_with_pending_fill(95);
     invalidate_with_pending_fill(96);
+
+    link_inputs_after_reset(97);
+  endtask
+
+  // A one-cycle reset with the link up and no traffic. In the cycle after rst_n
+  // is sampled low, rst_n is high again but l2_link_up is low, and L2 sends a
+  // fill beat and a request credit that the block must not take in.
+  task automatic link_inputs_after_reset(int line);
+    longint fall;
+    longint grant;
+    longint request;
+    longint last;
+    int misses;
+    int entry;
+    int credit_pulses;
+    int fill_pulses;
+    bit [1023:0] proper;
+
+    // line loaded once after a reset, for the entry its miss takes
+    wait_quiet();
+    apply_reset(2);
+    misses = l2.miss_count;
+    load_line(line);
+    wait_quiet();
+    if (l2.miss_count == misses)
+      fail("link inputs after reset: the first load of the line did not miss");
+    entry = last_miss_entry;
+    tick(10);
+
+    // stray beat with the inverse of the line's own beat
+    proper = l2.read_line(line_tag(line));
+    stray_entry = 6'(entry);
+    stray_beat = 2'd0;
+    stray_data = ~proper[255:0];
+
+    // L2 grants no request credit at link up, so the stray one would be the
+    // only credit the block could spend
+    l2.credit_limit = 0;
+    link_trace.delete();
+    link_watch = 1;
+    misses = l2.miss_count;
+    reset_request = 1;
+    fall = cycle;
+    stray_cycle = fall + 1;
+    tick();
+    reset_request = 0;
+    load_line(line);
+    wait_cycle(fall + 40);
+
+    // one credit, then the miss
+    l2.credits_owed = 1;
+    wait_miss(misses, "link inputs after reset");
+    l2.credit_limit = 4;
+    l2.credits_owed += 3;
+    wait_quiet();
+    tick(2);
+    link_watch = 0;
+    stray_cycle = -1;
+    if (last_miss_entry != entry)
+      note($sformatf("link inputs after reset: the miss took entry %0d, the stray beat named entry %0d",
+                     last_miss_entry, entry));
+
+    // link state around the reset
+    if (!link_trace.exists(fall) || !link_trace[fall].link_up)
+      fail("link inputs after reset: l2_link_up was not high in the cycle in which rst_n fell");
+    if (!link_trace[fall + 1].req_credit)
+      fail("link inputs after reset: the stray request credit was not driven");
+    if (link_trace[fall + 1].link_up)
+      fail("link inputs after reset: l2_link_up is high in the cycle after rst_n is sampled low");
+    if (!link_trace[fall + 2].link_up)
+      fail("link inputs after reset: l2_link_up did not rise in the first cycle after reset");
+
+    // first request credit after link up, the first request, and the fill
+    // credit pulses up to that request
+    grant = -1;
+    request = -1;
+    credit_pulses = 0;
+    fill_pulses = 0;
+    last = cycle - 1;
+    for (longint c = fall + 1; c <= last && request < 0; c++) begin
+      if (!link_trace.exists(c))
+        continue;
+      if (c >= fall + 2 && !link_trace[c].link_up)
+        fail($sformatf("link inputs after reset: l2_link_up fell in cycle %0d", c));
+      if (link_trace[c].fill_credit) begin
+        fill_pulses++;
+        if (c != fall + 3)
+          fail($sformatf("link inputs after reset: l2_fill_credit pulsed %0d cycles after rst_n fell, expected 3 cycles after only",
+                         c - fall));
+      end
+      if (link_trace[c].req_valid)
+        request = c;
+      if (c >= fall + 2 && link_trace[c].req_credit) begin
+        credit_pulses++;
+        if (grant < 0)
+          grant = c;
+      end
+    end
+    if (fill_pulses != 1)
+      fail($sformatf("link inputs after reset: %0d l2_fill_credit pulses before the first request, expected 1",
+                     fill_pulses));
+    if (request < 0)
+      fail("link inputs after reset: no L2 request after the request credit");
+    else if (grant < 0 || request < grant + 2)
+      fail($sformatf("link inputs after reset: l2_req_valid %0d cycles after rst_n fell, before a request credit granted after link up could be spent",
+                     request - fall));
+    else if (credit_pulses != 1)
+      fail($sformatf("link inputs after reset: %0d request credits granted before the first request, expected 1",
+                     credit_pulses));
+    link_trace.delete();
   endtask
 
   // model counterexamples as directed tests
