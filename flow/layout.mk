@@ -45,4 +45,7 @@ export PRE_GLOBAL_PLACE_TCL = $(ULM_ROOT)/flow/place_timing.tcl
 export PRE_RESIZE_TCL = $(ULM_ROOT)/flow/clock_gates.tcl
 export ULM_GATE_FANOUT = 24
 export POST_RESIZE_TCL = $(ULM_ROOT)/flow/place_repair.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ULM_ROOT)/flow/scan_stitch.tcl
+# Chains are stitched by location after global placement. The placement
+# without pins that runs first is skipped, since the pins are placed in the
+# floorplan, so a hook after it would find every flop unplaced.
+export POST_GLOBAL_PLACE_TCL = $(ULM_ROOT)/flow/scan_stitch.tcl

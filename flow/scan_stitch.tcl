@@ -1,15 +1,22 @@
-# Scan chain stitching, run after the first global placement
+# Scan chain stitching by location, run after global placement
 
 set block [ord::get_db_block]
 set chains 32
 
-# scan flops by location
+# scan flops by location; the order means nothing unless every flop is placed
 set flops {}
+set unplaced 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
   }
+}
+if {$unplaced} {
+  error "$unplaced scan flops are not placed, so chains cannot follow their locations"
 }
 set count [llength $flops]
 if {$count < 2 * $chains} {
