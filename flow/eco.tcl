@@ -5,6 +5,24 @@ set results $::env(RESULTS_DIR)
 set reports $::env(ULM_ECO_REPORTS)
 file mkdir $reports
 
+# unfinished route
+# With the stop after the router's first round (flow/route.mk), the database
+# still holds that round's violations, and the ECO's own detailed route
+# would be one more full round over all of them. The stage then passes the
+# routed database on unchanged and says so.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  error "no detailed routing report at $drc_report"
+}
+set file [open $drc_report]
+set route_violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+if {$route_violations > 0} {
+  file copy -force $results/5_4_routed.odb $results/5_route.odb
+  puts "eco skipped: detailed routing left $route_violations violations, so 5_route.odb is the routed database unchanged"
+  exit 0
+}
+
 define_corners slow fast
 foreach corner {slow fast} {
   foreach library $::env([string toupper $corner]_LIB_FILES) {
