@@ -1,16 +1,15 @@
 # Global routing, run in place of the platform's step
 
-# The platform's step ends with an incremental route after power recovery
-# that fails on any overflow left (GRT-0116), and its layer adjustment comes
-# from the floorplan. This step routes once with the project's adjustment,
-# lets overflow stand for detailed routing, writes the stage's results and
-# ends the step.
+# The platform's step ends with an incremental route after power recovery,
+# and its layer adjustment comes from the floorplan. This step routes with
+# the project's adjustment and rounds of rerouting, fails on any overflow
+# left, writes the stage's results and ends the step.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ULM_LAYER_ADJUSTMENT)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 pin_access
-global_route -congestion_iterations $::env(ULM_CONGESTION_ITERATIONS) -allow_congestion -verbose \
+global_route -congestion_iterations $::env(ULM_CONGESTION_ITERATIONS) -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
 set_propagated_clock [all_clocks]

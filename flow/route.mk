@@ -1,18 +1,13 @@
 # ulm routing and final settings, included by config.mk
 
 # global route
-# The platform's 25% layer adjustment left 145,000 gcell overflows after
-# placement, most along the bank row's south edge and in the channels, and
-# over 20 rounds of rerouting did not clear them. The project's own step routes
-# at 10% and lets detailed routing resolve what it can.
+# The first pass at a 10% layer adjustment leaves local overflow (8,167 on
+# the placement with chains stitched by location), and four rounds of
+# rerouting cleared it. The step fails on any overflow that the rounds
+# leave, so detailed routing only starts on a clean global route.
 export PRE_GLOBAL_ROUTE_TCL = $(ULM_ROOT)/flow/global_route.tcl
 export ULM_LAYER_ADJUSTMENT = 0.10
-export ULM_CONGESTION_ITERATIONS = 0
+export ULM_CONGESTION_ITERATIONS = 40
 
-# detailed route
-# With the overflow above, the first round of the first pass took 64 minutes
-# and left 370,000 violations, and each later round works over all of them.
-# The router stops after its first round (round 0), and sign-off counts what
-# is left.
-export DETAILED_ROUTE_END_ITERATION = 0
+# detailed route runs to the router's own end
 export SKIP_REPORT_METRICS = 1
