@@ -8,7 +8,7 @@ second reading of the corrected plan found six more cases. After RTL freeze
 the plan changed (a fill buffer of one line, the LSU return select built in
 the order of the bank row, a wiring budget and the frozen outline), and a
 reviewer who had no part in it read the changed plan against the
-requirements. Its findings are rows C1 to C9. Rows L1 to L5 are findings
+requirements. Its findings are rows C1 to C9. Rows L1 to L6 are findings
 of the layout passes that changed the plan. The table below lists each
 finding with its failing case, its severity, the fix that went into the
 specification (or the reason for none) and the test or run that covers it.
@@ -390,6 +390,19 @@ of the models themselves.
      - A designed buffer tree, with its latency in the integration notes.
      - runs/scan_enable.rst
      - 0.23 to 0.38 ns at SS on placement estimates
+   * - L6
+     - The scan chains ran in netlist order. The hook that stitched them
+       came after a placement step that skips itself when the pins are
+       placed, so every flop was still unplaced, and global placement then
+       pulled the bits of each register together along its chain.
+     - serious
+     - Chains stitched after global placement, and the stitch stops on an
+       unplaced flop; global routing with rerouting rounds, failing on any
+       overflow left.
+     - ``make grt-probe`` on ``3_place`` and the release run's global
+       route (runs/scan_order.rst)
+     - 15,054 to 8,167 overflows at 10% with no rounds, none after four
+       rounds, on the placement
 
 The counterexamples of F1 to F5 are directed tests of the testbench in
 ``test=model_pipeline`` and ``test=model_cache``. The model page describes

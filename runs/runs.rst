@@ -22,6 +22,7 @@ second pass, 54e5034  GDS [2]        -159.8   -129,400 -5.0 57,552   300,039 96,
 probes A to F [3]     placement      +0.1     --       --   15,054   --      --     --
 third pass, d485ec6   global route   -43.4    -4,843   4.7  18,984   --      93,886 11,977.4
 third pass, bebf3ab   global route   -38.5    -4,881   --   18,969   --      94,001 --
+probe S [4]           placement      -59.7    --       --   8,167    --      --     --
 ===================== ============== ======== ======== ==== ======== ======= ====== ===============
 
 [1] stopped after 23 congestion rounds at the platform's 25% layer
@@ -34,6 +35,10 @@ cells are counted in that database.
 
 [3] the best of the wiring probes (F, row at 87.5%), judged by one global
 route of ``3_place.odb`` at 10% (runs/wiring.rst).
+
+[4] the chains stitched after global placement, judged the same way. With
+rerouting rounds the same placement routed globally with no overflow
+(runs/scan_order.rst).
 
 The third pass's timing is the tree step's database with placement
 parasitics and ``scan_en`` held low; its overflow is global routing's on

@@ -31,6 +31,8 @@ third    as C, with the scan_en tree and gate copies   19,148    --       --    
 pass     of at most 24 flops within 16 um (ICGx4
          SLVT)
 F        as the third pass, row top at 87.5%           15,054    --       --         +0.1      --       9,091
+S        as F, scan chains stitched after global       8,167     --       1,507,695  -59.7     --       9,091
+         placement (runs/scan_order.rst)
 ======== ============================================= ========= ======== ========== ========= ======== ========
 
 Cells count the placed database with taps (2,982), without the macros.
