@@ -355,7 +355,8 @@ of the models themselves.
        two neighbouring pairs with kept nets; the bank row moved from 81%
        to 87.5% of the core.
      - ``make grt-probe`` on ``3_place`` (runs/wiring.rst)
-     - open: 48,806 to 13,490 overflows at 10% on 3_place, not yet zero
+     - open: global route clean after the tree in the fourth pass;
+       detailed routing at 1,733 violations after round 14, not finished
    * - L2
      - The block had 96,174 cells against about 50,000 planned, and the
        estimate had never been compared unit by unit.

@@ -23,6 +23,7 @@ probes A to F [3]     placement      +0.1     --       --   15,054   --      -- 
 third pass, d485ec6   global route   -43.4    -4,843   4.7  18,984   --      93,886 11,977.4
 third pass, bebf3ab   global route   -38.5    -4,881   --   18,969   --      94,001 --
 probe S [4]           placement      -59.7    --       --   8,167    --      --     --
+fourth pass, 2e9e331  detailed route -111.3   -35,636  6.8  0        1,733   95,075 12,040.3
 ===================== ============== ======== ======== ==== ======== ======= ====== ===============
 
 [1] stopped after 23 congestion rounds at the platform's 25% layer
@@ -39,6 +40,9 @@ route of ``3_place.odb`` at 10% (runs/wiring.rst).
 [4] the chains stitched after global placement, judged the same way. With
 rerouting rounds the same placement routed globally with no overflow
 (runs/scan_order.rst).
+
+The fourth pass's timing is the tree step's; its DRC is the router's count
+after round 14, when the run was stopped (runs/fourth_pass.rst).
 
 The third pass's timing is the tree step's database with placement
 parasitics and ``scan_en`` held low; its overflow is global routing's on

@@ -9,13 +9,14 @@ bank arbiter and request crossbar, the return crossbar, and the cache tags
 with their fill path. The block is built flat in ASAP7 as level `ulm`, with
 one clock `clk` at 1.067 GHz (937 ps) and the modes `func` and `shift`.
 
-**The block is not signed off.** The last routed database is still the
-second pass's (RTL of `3af43b2`), which took the design through one round
-of detailed routing to a GDS, with 300,039 router violations left. Since
-then the RTL, floorplan, clock tree, power grid and `scan_en` tree have
-been reworked against its findings, and the third pass has been taken
-through the clock tree to global routing, where overflow remains. It has
-not been routed in detail (see below and `signoff/pending`).
+**The block is not signed off, and release 1.0 has not been made.** The
+last routed database with a GDS is still the second pass's (RTL of
+`3af43b2`, 300,039 router violations after one round). The fourth pass
+(`make signoff` from a clean clone of `2e9e331`, runs/fourth_pass.rst)
+is the first whose global route is clean after the clock tree. Its
+detailed routing was converging (115,423 violations after round 0, 1,733
+after round 14) when it was stopped for lack of time, so it has no GDS and
+no sign-off run.
 
 ![ulm after routing](runs/ulm_route.png)
 
@@ -49,7 +50,7 @@ uncertainty.
 | clock insertion and skew | 350 ps and 80 ps at most, both modes | third pass at the tree step: 274.5 / 51.5 ps at SS, 190.2 / 41.0 ps at FF, both modes (rerun on `bebf3ab`: 287.4 / 67.2 and 201.6 / 52.4); second pass extracted: 393.8 / 115.0 ps at SS | open (not routed) | `make clock-report` |
 | setup at SS | met | third pass, placement parasitics: -43.4 ps, 614 endpoints; second pass extracted -159.8 ps | **missed** | `make grt`, `signoff run` |
 | hold | met at SS and FF; hold buffers under 10% of cell area | third pass at the tree step: +4.7 ps at FF, 9,589 buffers, 5.84%; second pass -5.0 ps at FF, 4.47% | open | `make hold-report` |
-| routing | no overflow, no violation | third pass 18,984 global overflows at 10%; second pass 300,039 violations after round 0 | **missed** | `make grt`, runs/wiring.rst |
+| routing | no overflow, no violation | fourth pass (`2e9e331`): global route 0 overflows at 10% after the tree; detailed routing 1,733 violations after round 14, stopped unfinished | **open** | `make grt`, `make route`, runs/fourth_pass.rst |
 | DRC, LVS | clean | second pass: DRC 7,137 in 68 of 338 windows, LVS 2,814 shorts | **missed** | `signoff run` |
 | static IR drop | 2% per rail | second pass 7.83% / 7.77% with 8.0 mW a bank; the new grid is measured by the project's own analysis only (third pass rerun on `bebf3ab`, 1.8 mW a bank: 1.93% VDD, 1.99% VSS, within 2%) | **missed** | `signoff run`, `make ir-check` |
 | `scan_en` latency | stated for the tester | third pass at the tree step: 0.24 to 0.38 ns at SS, 0.15 to 0.27 ns at FF (placement parasitics) | stated | `make clock-report`, runs/scan_enable.rst |
@@ -72,7 +73,13 @@ report summaries (`runs/clock_report/`, `runs/hold_report/`, second pass).
 
 Open, in the order we expect to take them:
 
-- Routing. Global routing of the placement went from 48,806 overflows
+- Detailed routing of the fourth pass to its end, then the ECO stage,
+  extraction and the sign-off run. Scan chains had been stitched in netlist
+  order (runs/scan_order.rst); stitched after global placement, and with
+  rerouting rounds, global routing is clean. Setup after the tree is
+  -111.3 ps on a clock gate enable of the LSU sequencer's P2 registers, and
+  the tree's skew at SS is 85.3 ps (limit 80) on placement parasitics.
+- Earlier history of routing: global routing of the placement went from 48,806 overflows
   (second pass) to 13,490 at a 10% layer adjustment, by building the LSU
   return select in the order of the bank row, removing synthesis buffers
   and moving the row north (runs/wiring.rst). What is left lies in the
