@@ -138,8 +138,8 @@ from a report, a review or a failing test:
 | `make scan-sim`, `make xreset-sim` | the scan shift simulation through all 32 chains, and the four-state reset simulation in Icarus; each has a `-fails` target |
 | `make model` | both Murphi models (needs the Debian package `rumur`; not part of CI) |
 
-`.ci/run` runs `make test` and `make flow-ci`, and took 21 minutes on 15 cores
-from an empty build folder (commit `0f2f59b`). Build results go
+`.ci/run` runs `make test` and `make flow-ci`, and passed in 14 minutes on 15 cores
+from an empty build folder (commit `10dc8f1`, with a detailed route running beside it). Build results go
 to `build/`, which can be a link to a cache folder.
 
 ## Tools
