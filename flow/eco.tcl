@@ -55,14 +55,28 @@ eco_figures before
 report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_setup_before.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_hold_before.rpt
 
-# Only cells that the repairs add or resize may move.
+# Only cells that the repairs add or resize may move. Each placed cell is
+# locked, and its master and the net on each of its pins are kept to find
+# what the repairs changed.
 remove_fillers
 set block [ord::get_db_block]
-set locked {}
+proc cell_signature {inst} {
+  set signature [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend signature [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $signature
+}
+set locked [dict create]
+set existing [dict create]
 foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    dict set locked [$inst getName] [cell_signature $inst]
   }
 }
 set cells_before [llength [$block getInsts]]
@@ -79,13 +93,48 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# A resized cell keeps its origin and its lock, and may now overlap its
+# neighbours, and a clone may take its original's lock: every new or
+# changed cell is unlocked so that legalization can move it.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $existing $name] && ![dict exists $locked $name]} {
+    continue
+  }
+  if {![dict exists $existing $name] || [cell_signature $inst] ne [dict get $locked $name]} {
+    lappend changed $inst
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $locked [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }
 check_placement
+
+# The wires of every net on a new, resized, moved or rewired cell are
+# destroyed, so that detailed routing draws them again to the cells' pins.
+set rewired [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rewired [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rewired {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells new or changed, wires of [dict size $rewired] nets destroyed"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
