@@ -10,6 +10,13 @@ file mkdir $reports
 # still holds that round's violations, and the ECO's own detailed route
 # would be one more full round over all of them. The stage then passes the
 # routed database on unchanged and says so.
+# ULM_ECO_SKIP, when set, gives the reason to pass the routed database on
+# unrepaired; the stage prints it, and the run's record must say so.
+if {[info exists ::env(ULM_ECO_SKIP)] && [string trim $::env(ULM_ECO_SKIP)] ne ""} {
+  file copy -force $::env(RESULTS_DIR)/5_4_routed.odb $::env(RESULTS_DIR)/5_route.odb
+  puts "eco skipped: $::env(ULM_ECO_SKIP); 5_route.odb is the routed database unchanged"
+  exit 0
+}
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 if {![file exists $drc_report]} {
   error "no detailed routing report at $drc_report"

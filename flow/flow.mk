@@ -33,12 +33,13 @@ FLOW_TOOLS = $(shell yosys -V; openroad -version)
 # Stage $(1) runs the ORFS targets $(4) unless its key matches the one that
 # its result $(5) was built with. The key hashes the key of stage $(2), the
 # contents of the files $(3), the tool versions and the cells barred here, so
-# a new date alone never reruns a stage.
+# a new date alone never reruns a stage. A sixth argument, where given and
+# not empty, is hashed into the key too.
 flow_stage = $(call flow_stage_command,$(1),$(2),$(3),$(FLOW_ORFS) $(4),$(5))
 
 flow_stage_command = @mkdir -p $(FLOW_KEYS); \
   sums=$$(cd $(FLOW_ROOT) && sha256sum $(3)) || exit 1; \
-  key=$$(printf '%s\n' "$(FLOW_TOOLS)" "$(FLOW_DONT_USE)" "$$(cat $(FLOW_KEYS)/$(2).key 2>/dev/null)" "$$sums" | sha256sum | cut -c1-16); \
+  key=$$(printf '%s\n' "$(FLOW_TOOLS)" "$(FLOW_DONT_USE)" "$$(cat $(FLOW_KEYS)/$(2).key 2>/dev/null)" "$$sums" $(if $(6),"$(6)") | sha256sum | cut -c1-16); \
   if [ -f $(5) ] && [ "$$key" = "$$(cat $(FLOW_KEYS)/$(1).key 2>/dev/null)" ]; then \
     echo "$(1): up to date, key $$key"; \
   else \
@@ -73,8 +74,12 @@ route: grt
 
 ECO_REPORTS := $(FLOW_WORK)/eco
 
+# ULM_ECO_SKIP=reason passes the routed database on unrepaired, and the
+# reason is part of the stage's key.
+ULM_ECO_SKIP ?=
+
 eco: route $(FLOW_OBJECTS)/vars.tcl
-	$(call flow_stage_command,eco,route,$(FLOW_ECO_INPUTS),mkdir -p $(ECO_REPORTS) && env ULM_ECO_REPORTS=$(ECO_REPORTS) ULM_FLOW_SDC=$(FLOW_ROOT)/constraints/ulm_func.sdc RESULTS_DIR=$(FLOW_RESULTS) $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 && grep '^eco' $(ECO_REPORTS)/eco.log,$(FLOW_RESULTS)/5_route.sdc)
+	$(call flow_stage_command,eco,route,$(FLOW_ECO_INPUTS),mkdir -p $(ECO_REPORTS) && env ULM_ECO_REPORTS=$(ECO_REPORTS) ULM_FLOW_SDC=$(FLOW_ROOT)/constraints/ulm_func.sdc RESULTS_DIR=$(FLOW_RESULTS) ULM_ECO_SKIP="$(ULM_ECO_SKIP)" $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 && grep '^eco' $(ECO_REPORTS)/eco.log,$(FLOW_RESULTS)/5_route.sdc,$(ULM_ECO_SKIP))
 
 final: eco
 	$(call flow_stage,final,eco,$(FLOW_ROUTE_INPUTS),do-finish do-gds,$(FLOW_RESULTS)/6_final.gds)
