@@ -159,7 +159,9 @@ proc scan_tree_buffer {name cell x y obstacles} {
     error "no cell $cell"
   }
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # The net takes a name of its own: a net and a cell of one name cannot
+  # both stand in a Verilog netlist.
+  set net [odb::dbNet_create $block "${name}_net"]
   if {$inst eq "NULL" || $net eq "NULL"} {
     error "$name already exists"
   }
@@ -239,6 +241,17 @@ scan_tree_move $driven $port_net
 # or instance is refused, so the marks go on last. Leaf nets stay free,
 # because setup repair clones flops, and a clone's SE pin must join its
 # leaf.
+# The buffers' supply pins are joined here, since a dont_touch cell refuses
+# the later global connects.
+global_connect
+foreach inst $buffers {
+  foreach supply {VDD VSS} {
+    set iterm [$inst findITerm $supply]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "[$inst getName] has no net on $supply"
+    }
+  }
+}
 $port_net setDoNotTouch 1
 foreach inst $buffers {
   set net [[$inst findITerm Y] getNet]
