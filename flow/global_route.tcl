@@ -16,11 +16,15 @@ foreach {layer fraction} $adjust {
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+set_propagated_clock [all_clocks]
 pin_access
-global_route -congestion_iterations $::env(ULM_CONGESTION_ITERATIONS) -verbose \
+# Rerouting rounds weigh each net's resistance: without it, the rounds that
+# cleared M2's overflow detoured the LSU grant's long nets (global-route
+# estimate -493.0 ps, against -88.4 ps with it on the same tree database,
+# runs/fifth_pass.rst).
+global_route -congestion_iterations $::env(ULM_CONGESTION_ITERATIONS) -verbose -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
