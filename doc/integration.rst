@@ -9,12 +9,13 @@ The port behaviour is in the interface specification, and the design behind
 it is in the specification. This page is for the engineer who places the
 block in the compute unit.
 
-Unless a section says otherwise, every figure here comes from the second
-pass, the routed database of RTL commit 3af43b2 (``6_final.odb``, sha256
-3070a7295f7d), and the views built from it. That database is not clean
-(it fails DRC, LVS and setup at SS), so the figures show the shape of the
-hand-off rather than its final values. The release run rebuilds every view
-with the same commands.
+Unless a section says otherwise, every figure here comes from release
+1.0, the release run of commit 5c9716e (``6_final.odb``, sha256
+c0465fbbba71, runs/fifth_pass.rst), and the views built from it. Its
+routing is clean in DRC and LVS, but it is not signed off: setup at SS
+misses by 682.9 ps, hold at FF by 13.3 ps, and the netlist's ``scan_en``
+tree names each net as its buffer, so the netlist views of this release
+cannot be read by tools that require distinct names (see `Scan`_).
 
 Outline
 -------
@@ -76,20 +77,19 @@ Clock
 -----
 
 ``clk`` enters on M7 at x = 126.608 um on the south edge. Inside, a tree of
-SLVT buffers reaches 10,134 flops and the 32 macro clock pins. The table
+SLVT buffers reaches 9,091 flops and the 32 macro clock pins. The table
 gives the late rising arrival at those sinks, from ``make clock-report`` on
-the second pass's database with the flow's SPEF.
+the release database with the flow's SPEF.
 
 ====== ========= ========= ======= ======= ===================
 corner earliest  mean      latest  skew    limit (insertion,
        (ps)      (ps)      (ps)    (ps)    skew)
 ====== ========= ========= ======= ======= ===================
-SS     278.9     325.1     393.8   115.0   350 ps, 80 ps
-FF     185.6     220.4     286.6   100.9   350 ps, 80 ps
+SS     217.1     258.5     309.6   92.5    350 ps, 80 ps
+FF     149.7     175.5     222.9   73.2    350 ps, 80 ps
 ====== ========= ========= ======= ======= ===================
 
-Both limits are missed at SS and the skew also at FF, which is an open item
-of the block. The per-bank arrivals are in ``runs/clock_report``. These are
+The skew misses its limit at SS, which is an open item of the block. The per-bank arrivals are in ``runs/clock_report``. These are
 late arrivals with the 5% derate and the SDC's driver on ``clk``, so they
 lie above the model's nominal figures below.
 
@@ -105,8 +105,8 @@ arrival at the registers.
 corner mean register     shortest tree path      longest tree path
        arrival (ps)      (ps, rise and fall)     (ps, rise and fall)
 ====== ================ ======================= =======================
-SS     290.6            247.0, 260.2            362.9, 389.8
-FF     199.9            167.1, 170.4            266.8, 283.7
+SS     226.3            184.6, 197.7            281.2, 297.4
+FF     156.5            130.5, 137.2            205.5, 222.8
 ====== ================ ======================= =======================
 
 These model figures are nominal and taken from an ideal ``clk`` pin (see
@@ -133,9 +133,9 @@ interface           edge   input delay (ps)  output delay (ps)
 =================== ====== ================= ====================
 
 The minimum delay is 0 everywhere. At SS, for example, the registers see
-``clk`` 290.6 ps after the pin, so an ``oc_`` input launched from the
-parent's edge must be at its pin by 290.6 + 375 = 665.6 ps after that edge
-reaches the block's ``clk`` pin, and must not change before 290.6 ps. The
+``clk`` 226.3 ps after the pin, so an ``oc_`` input launched from the
+parent's edge must be at its pin by 226.3 + 375 = 601.3 ps after that edge
+reaches the block's ``clk`` pin, and must not change before 226.3 ps. The
 block's own constraints assume a ``BUFx2_ASAP7_75t_L`` driving every input
 and 5 fF on every output.
 
@@ -163,12 +163,12 @@ on M1 and M2.
 The specification allows the block a static IR drop of 2% per rail (14 mV
 at 0.7 V), measured from its own M9 pins. In a hierarchy the drops of the
 levels add up, so the compute unit's grid up to these pins must fit its own
-share on top of the block's. The second pass measured 7.8% (54.8 mV) on
-VDD at bank 9 in the sign-off run, with 8.0 mW a bank and the old grid.
-The grid over the banks has since been rebuilt, and the project's own
-analysis on the third pass reads 1.47% on VDD and 2.05% on VSS at the
-planned 1.8 mW a macro (runs/third_pass.rst). The sign-off run has not yet
-judged the new grid, so the block's share is not yet fixed. The block draws about 100 mA at 0.7 V
+share on top of the block's. On the release database the project's own
+analysis (``make ir-check``, fed at the 12 M9 pin shapes of each net, 1.8
+mW a macro and 46.2 mW in the cells) reads 1.55% (10.9 mV) on VDD and
+2.06% (14.4 mV) on VSS, so VSS is 0.06 points over the block's share. The
+sign-off command's own IR check did not run on the release (see `Scan`_),
+so the block's share is not yet fixed. The block draws about 100 mA at 0.7 V
 under the sustained workload by the specification's estimate.
 
 Keep-outs and blockages
@@ -207,9 +207,11 @@ Scan
 
 The block has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]`` on the
 west edge. They were stitched after placement, so they exist only in the
-layout netlist, and the RTL ties ``scan_out`` low. The second pass has
-10,134 scan flops, none outside a chain, and the longest chain holds 318
-flops. ASAP7's scan flop has only an inverted output, so a chain may invert
+layout netlist, and the RTL ties ``scan_out`` low. The release has
+9,091 scan flops, none outside a chain, and each chain holds 284 or 285
+flops (``make floorplan-check``). The shift simulation (``make scan-sim``)
+did not run on the release: its chain checker stops on an ``assign``
+statement of the netlist, which it does not handle. ASAP7's scan flop has only an inverted output, so a chain may invert
 its data. The test patterns must come from the netlist view.
 
 ``scan_en`` is high during shift and low in functional operation. It opens
@@ -222,20 +224,26 @@ settle after each change before the next rising edge of ``clk``. The clock
 report in shift mode measures the delay from the port.
 
 The second pass, on its routed database, still had repair's chain of about
-70 buffers. The third pass has the tree, and its figures are from the clock
-tree step's database with placement parasitics (runs/third_pass.rst).
+70 buffers. The release has the tree, and its figures are from ``make
+clock-report`` on the release database with the flow's SPEF. In the
+release the tree names each of its 350 nets as the buffer that drives it
+(``scan_en_tree_1_0`` is a cell and a net), and its buffers' supply pins
+are on no net in the database. A
+netlist tool that requires distinct names rejects ``ulm.v``. The flow is
+fixed after the release (nets named ``<buffer>_net``), and the next
+release's views will carry the fix.
 
 =============================================== ============== ==============
 item                                            SS             FF
 =============================================== ============== ==============
 ``scan_en`` to its latest SE pin, second pass   3,310.4 ps     1,877.6 ps
-``scan_en`` to its latest SE pin, third pass    380.3 ps       266.1 ps
-``scan_en`` to its earliest SE pin, third pass  240.8 ps       154.0 ps
+``scan_en`` to its latest SE pin, release       197.5 ps       112.0 ps
+``scan_en`` to its earliest SE pin, release     163.3 ps       94.0 ps
 time ``scan_en`` must stay stable after an edge to be measured to be measured
 shift clock                                     10 ns          10 ns
 =============================================== ============== ==============
 
-With the tree, a change of ``scan_en`` needs under 0.4 ns at SS plus the SE
+With the tree, a change of ``scan_en`` needs under 0.2 ns at SS plus the SE
 pin's setup time before the next edge, well inside a 10 ns shift cycle.
 
 Hand-off views
@@ -288,16 +296,16 @@ or time the block's boundary flat.
   clock-to-output arc takes the parent's own cell derate like any cell,
   but the setup and hold arcs at the inputs do not, so the inputs read up
   to 5% of the block's data path and clock latency better than flat timing
-  (44 ps of setup at SS on the collector inputs).
+  (44 ps of setup at SS on the collector inputs, second pass).
 - Each output has one arc, from its slowest path, so hold at the parent's
   registers behind the block's outputs reads better than flat timing by
-  the gap to the fastest path (18 ps at SS on the dispatcher outputs).
+  the gap to the fastest path (18 ps at SS on the dispatcher outputs, second pass).
 
 Checks
 ^^^^^^
 
 ========= ======================================= ============================
-view      checked against                         result on the second pass
+view      checked against                         result on the release
 ========= ======================================= ============================
 LEF       read into a fresh database with the     pass: 3,675 signal pins,
           kit's technology LEF. Pins against the  VDD and VSS 12 shapes each
@@ -305,9 +313,11 @@ LEF       read into a fresh database with the     pass: 3,675 signal pins,
           an edge), outline against the frozen
           die, obstructions on M1 to M7, supply
           pins on M9 only
-Liberty   the model in a wrapper driven at the    pass at SS (6.0 ps outside
-          port budgets, against flat OpenSTA      the allowance) and FF
-          timing of ``ulm.v`` with the same SPEF  (2.9 ps), tolerance 12 ps
+Liberty   the model in a wrapper driven at the    fail at SS and FF: scan
+          port budgets, against flat OpenSTA      output setup 20.1 ps (SS)
+          timing of ``ulm.v`` with the same SPEF  and 17.5 ps (FF) outside the
+                                                  allowance, tolerance 12 ps;
+                                                  every other group within
           and SDC, per interface and direction
 netlist   ``ulm.v`` is the flat netlist of the    read and linked.
           Liberty check and the LEF check's       ``ulm_physical.v`` is not
@@ -316,8 +326,8 @@ SPEF      read by the flat side of the Liberty    read
           check
 SDC       ``ulm_func.sdc`` is read by both sides  ``ulm_shift.sdc`` is not
           of the Liberty check                    read back
-GDS       not read back. Sign-off's DRC and LVS   7,137 DRC violations and
-          judge the same file                     2,814 shorts (open)
+GDS       not read back. Sign-off's DRC and LVS   nothing found by either
+          judge the same file
 ========= ======================================= ============================
 
 The Liberty check compares the worst setup and hold slack of each

@@ -10,21 +10,22 @@ routing's, and DRC is the detailed router's violation count. Cells count
 standard cells without taps and fill, and area is their area. Trials 1 and
 2 and the first full trial ran on the working-tree RTL of their hour.
 
-===================== ============== ======== ======== ==== ======== ======= ====== ===============
-run                   stage reached  WNS (ps) TNS (ps) hold overflow DRC     cells  cell area (um2)
-===================== ============== ======== ======== ==== ======== ======= ====== ===============
-trial 1 (64 tags)     detailed place -87.7    -2,911   --   --       --      77,635 10,222.5
-trial 2 (32 tags)     detailed place -6.6     -6.9     --   --       --      79,186 10,160.7
-trial 3, 4a32128      detailed place -41.2    -41.2    --   --       --      79,965 10,218.2
-first full trial      global route   -105.0   -79,620  4.3  >0 [1]   --      --     --
-first pass, 556c83d   detailed route -93.6    -184,328 5.4  53,281   370,112 94,873 12,657.8
-second pass, 54e5034  GDS [2]        -159.8   -129,400 -5.0 57,552   300,039 96,174 12,893.7
-probes A to F [3]     placement      +0.1     --       --   15,054   --      --     --
-third pass, d485ec6   global route   -43.4    -4,843   4.7  18,984   --      93,886 11,977.4
-third pass, bebf3ab   global route   -38.5    -4,881   --   18,969   --      94,001 --
-probe S [4]           placement      -59.7    --       --   8,167    --      --     --
-fourth pass, 2e9e331  detailed route -111.3   -35,636  6.8  0        1,733   95,075 12,040.3
-===================== ============== ======== ======== ==== ======== ======= ====== ===============
+===================== ============== ======== ======== ===== ======== ======= ====== ===============
+run                   stage reached  WNS (ps) TNS (ps) hold  overflow DRC     cells  cell area (um2)
+===================== ============== ======== ======== ===== ======== ======= ====== ===============
+trial 1 (64 tags)     detailed place -87.7    -2,911   --    --       --      77,635 10,222.5
+trial 2 (32 tags)     detailed place -6.6     -6.9     --    --       --      79,186 10,160.7
+trial 3, 4a32128      detailed place -41.2    -41.2    --    --       --      79,965 10,218.2
+first full trial      global route   -105.0   -79,620  4.3   >0 [1]   --      --     --
+first pass, 556c83d   detailed route -93.6    -184,328 5.4   53,281   370,112 94,873 12,657.8
+second pass, 54e5034  GDS [2]        -159.8   -129,400 -5.0  57,552   300,039 96,174 12,893.7
+probes A to F [3]     placement      +0.1     --       --    15,054   --      --     --
+third pass, d485ec6   global route   -43.4    -4,843   4.7   18,984   --      93,886 11,977.4
+third pass, bebf3ab   global route   -38.5    -4,881   --    18,969   --      94,001 --
+probe S [4]           placement      -59.7    --       --    8,167    --      --     --
+fourth pass, 2e9e331  detailed route -111.3   -35,636  6.8   0        1,733   95,075 12,040.3
+fifth pass [5]        GDS            -682.9   -889,800 -13.3 0        0       95,075 12,040.3
+===================== ============== ======== ======== ===== ======== ======= ====== ===============
 
 [1] stopped after 23 congestion rounds at the platform's 25% layer
 adjustment. The same placement at 25% read 145,443 overflows before any
@@ -40,6 +41,12 @@ route of ``3_place.odb`` at 10% (runs/wiring.rst).
 [4] the chains stitched after global placement, judged the same way. With
 rerouting rounds the same placement routed globally with no overflow
 (runs/scan_order.rst).
+
+[5] the release run, commit 5c9716e, with the ECO stage passed over
+(runs/fifth_pass.rst). Timing and hold are the sign-off run's on the
+routed database with extracted parasitics (hold at FF); DRC is the
+router's count at its end, and the sign-off command's DRC, LVS and routing
+checks find nothing either.
 
 The fourth pass's timing is the tree step's; its DRC is the router's count
 after round 14, when the run was stopped (runs/fourth_pass.rst).
@@ -57,6 +64,9 @@ The records:
   buffers, skew trim) and the trials that decided it.
 - congestion.rst: the global routing overflow, where it lies, and the
   placement changes tried against it.
+- fifth_pass.rst: the release run, routed with no violation, its
+  sign-off run, own checks and views, and the global-route probes of the
+  router's settings.
 - first_pass.rst: the first pass from synthesis to detailed routing, and
   the whole sign-off run on its clock tree's database.
 - second_pass.rst: the second pass from synthesis to GDS, with the

@@ -9,105 +9,103 @@ bank arbiter and request crossbar, the return crossbar, and the cache tags
 with their fill path. The block is built flat in ASAP7 as level `ulm`, with
 one clock `clk` at 1.067 GHz (937 ps) and the modes `func` and `shift`.
 
-**The block is not signed off, and release 1.0 has not been made.** The
-last routed database with a GDS is still the second pass's (RTL of
-`3af43b2`, 300,039 router violations after one round). The fourth pass
-(`make signoff` from a clean clone of `2e9e331`, runs/fourth_pass.rst)
-is the first whose global route is clean after the clock tree. Its
-detailed routing was converging (115,423 violations after round 0, 1,733
-after round 14) when it was stopped for lack of time, so it has no GDS and
-no sign-off run.
+**Release 1.0 is commit `5c9716e`, and it is not signed off.** Its
+release run is `make signoff` from a clean clone of that commit with the
+ECO stage passed over (`ULM_ECO_SKIP`, see below), and `signoff` ends
+`SIGNOFF FAIL ulm (not signed off)`. The release database is the first
+whose detailed routing ended with no violation, and the sign-off command
+finds routing, DRC and LVS clean in it. Setup at SS misses by 682.9 ps,
+and a fault of the `scan_en` tree stopped every check that reads the final
+netlist. Both are explained below and in runs/fifth_pass.rst, which
+records the run.
 
-![ulm after routing](runs/ulm_route.png)
+![ulm, release 1.0 GDS](runs/ulm_route.png)
 
-The picture is the routed GDS of the second pass, with the bank row at 81%
-of the core height. The third pass moves the row to 87.5%.
+The picture is the release GDS (`make route-picture`, scaled): the bank
+row of 16 macros in the north half, standard cells around it.
 
 ## Targets and results
 
-Two sets of figures stand in the table. Layout figures marked "second
-pass" come from `make signoff` on commit `54e5034` (RTL `3af43b2`) and the
-whole sign-off run on its routed database. Figures marked "third pass"
-come from `make grt` on the flow of commits `680c847` to `d485ec6`
-(runs/third_pass.rst), with placement parasitics and no extraction.
-Bench figures come from `signoff run --only
-lock,design,bench,coverage,mutants` on the RTL of `73670ff`. Timing
-is at SS (0.63 V, 100 C), TT and FF with 5% OCV and the specification's
-uncertainty.
+Figures marked "release" come from the release run on commit `5c9716e`
+(runs/fifth_pass.rst): the whole `signoff run` on the routed database with
+extracted parasitics, then the project's own checks and the views. Bench
+figures come from the same sign-off run. Timing is at SS (0.63 V, 100 C),
+TT and FF with 5% OCV and the specification's uncertainty.
 
 | target | specification | measured | status | run |
 | --- | --- | --- | --- | --- |
-| sustained mix (cycles per mix) | 2.0 at most | 2.00 | met on RTL | bench `test=workload` |
-| conflict-free register read latency | 7 cycles at most | 5 in every run | met on RTL | bench, every run |
-| bench coverage | 90% of lines and branches | 99.35% of lines, 98.99% of branches | met | `make test` |
-| bench mutants | 85% of all, 70% in control | 29 of 30, 19 of 20; two survivors argued equivalent | met | `make test` |
-| outline | frozen die 253.260 x 126.630 um (32,070.3 um2), 2:1 | as frozen, given to the flow as numbers | met | `make floorplan-check` |
-| starting utilization | 48% at freeze | 47.99% at freeze; 46.63% with one fill line (reported, not judged) | met | `make floorplan-check` |
-| SLVT share | 25% of cells at most | 15.6% in the third pass's placement | met | `make floorplan-check` |
-| scan | every flop on one of 32 chains | 9,091 flops on 32 chains (third pass placement); shift simulated through every chain on the second pass | met | `make floorplan-check`, `make scan-sim` |
-| reset, four-state | no control output unknown after reset | 15 outputs, 46 checks, all pass (second pass) | met | `make xreset-sim` |
-| cells | about 50,000 in the requirements; the specification now plans about 94,000 as routed from the units' own count | 93,886 in the third pass's tree database; 96,174 routed in the second pass | **missed** against the requirements | `make floorplan-check` |
-| clock insertion and skew | 350 ps and 80 ps at most, both modes | third pass at the tree step: 274.5 / 51.5 ps at SS, 190.2 / 41.0 ps at FF, both modes (rerun on `bebf3ab`: 287.4 / 67.2 and 201.6 / 52.4); second pass extracted: 393.8 / 115.0 ps at SS | open (not routed) | `make clock-report` |
-| setup at SS | met | third pass, placement parasitics: -43.4 ps, 614 endpoints; second pass extracted -159.8 ps | **missed** | `make grt`, `signoff run` |
-| hold | met at SS and FF; hold buffers under 10% of cell area | third pass at the tree step: +4.7 ps at FF, 9,589 buffers, 5.84%; second pass -5.0 ps at FF, 4.47% | open | `make hold-report` |
-| routing | no overflow, no violation | fourth pass (`2e9e331`): global route 0 overflows at 10% after the tree; detailed routing 1,733 violations after round 14, stopped unfinished | **open** | `make grt`, `make route`, runs/fourth_pass.rst |
-| DRC, LVS | clean | second pass: DRC 7,137 in 68 of 338 windows, LVS 2,814 shorts | **missed** | `signoff run` |
-| static IR drop | 2% per rail | second pass 7.83% / 7.77% with 8.0 mW a bank; the new grid is measured by the project's own analysis only (third pass rerun on `bebf3ab`, 1.8 mW a bank: 1.93% VDD, 1.99% VSS, within 2%) | **missed** | `signoff run`, `make ir-check` |
-| `scan_en` latency | stated for the tester | third pass at the tree step: 0.24 to 0.38 ns at SS, 0.15 to 0.27 ns at FF (placement parasitics) | stated | `make clock-report`, runs/scan_enable.rst |
-| hand-off views | GDS, LEF, Liberty with clock latency, netlist, SPEF, SDC, pin order | built and read back on the second pass's database | built, not signed off | `make views`, `make views-check` |
-| sign-off | SIGNOFF PASS | second pass: SIGNOFF OPEN, 22 checks passed, 7 open | **open** | `make signoff` |
+| sustained mix (cycles per mix) | 2.0 at most | 2.00 | met | release, bench `test=workload` |
+| conflict-free register read latency | 7 cycles at most | 5 in every run | met | release, bench |
+| bench | every run passes | all 12 runs pass (15 of 15 items) | met | release, `signoff` bench |
+| bench coverage | 90% of lines and branches | 99.35% of lines, 98.99% of branches | met | release, `signoff` coverage |
+| bench mutants | 85% of all, 70% in control | 29 of 30, 19 of 20; two survivors in the clock gates, argued equivalent | met | release, `signoff` mutants |
+| outline | frozen die 253.260 x 126.630 um (32,070.3 um2) | as frozen | met | release, `make floorplan-check` |
+| scan | every flop on one of 32 chains | 9,091 flops on 32 chains; the chain simulation did not run (its checker stops on an `assign` in the netlist) | **open** | release, `make floorplan-check`, `make scan-sim` |
+| reset, four-state | no control output unknown after reset | pass | met | release, `make xreset-sim` |
+| cells | about 50,000 in the requirements; the specification plans about 94,000 from the units' own count | 95,075 | **missed** against the requirements | release |
+| routing | no overflow, no violation | global route 0 overflows; detailed route 0 violations after 9 rounds (1 h 22 min); the sign-off routing check finds nothing | met | release |
+| DRC, LVS | clean | nothing found (DRC on 68 of 338 windows; LVS traces metal to the cells' pins) | met | release, `signoff` drc and lvs |
+| setup at SS | met | -682.9 ps, 3,332 of 21,165 endpoints (TT -383.9, FF -238.9) | **missed** | release, `signoff` slack |
+| hold | met at SS and FF | FF -13.3 ps on 82 scan inputs (sign-off), -11.1 ps (`make hold-report`); SS +10.4 ps | **missed** | release |
+| hold buffers | under 10% of cell area | 11,756 buffers, 7.12% of 12,040.0 um2 | met | release, `make hold-report` |
+| clock insertion and skew | 350 ps and 80 ps at most, both modes | SS 309.6 / 92.5 ps; FF 222.9 / 73.2 ps; both modes alike | **missed** (SS skew) | release, `make clock-report` |
+| clock pin slew | 60 ps at TT | 68.8 ps on one flop | **missed** | release, `signoff` clocks |
+| electrical | Liberty slew and capacitance limits | 2,475 pins over slew at SS, 11 over capacitance | **missed** (no ECO) | release, `signoff` electrical |
+| static IR drop | 2% per rail | own analysis at 1.8 mW a bank: VDD 1.55%, VSS 2.06%; the sign-off check did not run (netlist fault) | **missed** (VSS) | release, `make ir-check` |
+| `scan_en` latency | stated for the tester | 163.3 to 197.5 ps at SS, 94.0 to 112.0 ps at FF (late) | stated | release, `make clock-report` |
+| hand-off views | GDS, LEF, Liberty with clock latency, netlist, SPEF, SDC, pin order | built; LEF check passes; Liberty check misses on scan output setup (20.1 ps at SS, 17.5 ps at FF, tolerance 12 ps) | built, one check missed | release, `make views`, `make views-check` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 13 checks passed | **open** | release, `make signoff` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`) with its wiring budget and the
 block's own cell count, the interface (`doc/interface.rst`), the review
-table (`doc/design_review.rst`, with a review of the changed plan and the
-layout findings), two Murphi models (`make model`), the full-size RTL with
-`TAG_ENTRIES` = 32 and a fill buffer of one line, the self-checking
-testbench with its twelve runs, coverage and mutants in CI, the
-constraints of both modes, scan with 32 chains and a designed `scan_en`
-tree, the frozen outline, the flow's stages to GDS with an ECO stage, the hand-off views with their read-back checks
-(`make views`, `make views-check`), the pin order (`doc/pin_order.txt`),
-the integration notes (`doc/integration.rst`) and the clock and hold
-report summaries (`runs/clock_report/`, `runs/hold_report/`, second pass).
+table (`doc/design_review.rst`), two Murphi models (`make model`), the
+full-size RTL, the self-checking testbench with its runs, coverage and
+mutants in CI, the constraints of both modes, scan with 32 chains, the
+frozen outline, routing (clean global and detailed routes, and clean DRC
+and LVS in the sign-off run), the flow's stages to GDS with an ECO stage,
+the hand-off views with their read-back checks, the pin order
+(`doc/pin_order.txt`), the integration notes (`doc/integration.rst`) and
+the clock and hold report summaries (`runs/clock_report/`,
+`runs/hold_report/`, release database).
 
-Open, in the order we expect to take them:
+Open, in the order we expect to take them (signoff/pending lists each
+with its figure):
 
-- Detailed routing of the fourth pass to its end, then the ECO stage,
-  extraction and the sign-off run. Scan chains had been stitched in netlist
-  order (runs/scan_order.rst); stitched after global placement, and with
-  rerouting rounds, global routing is clean. Setup after the tree is
-  -111.3 ps on a clock gate enable of the LSU sequencer's P2 registers, and
-  the tree's skew at SS is 85.3 ps (limit 80) on placement parasitics.
-- Earlier history of routing: global routing of the placement went from 48,806 overflows
-  (second pass) to 13,490 at a 10% layer adjustment, by building the LSU
-  return select in the order of the bank row, removing synthesis buffers
-  and moving the row north (runs/wiring.rst). What is left lies in the
-  south band under pairs 1 and 2, where the LSU lane address registers,
-  their compares and the store data broadcast meet, and in the channels of
-  pairs 6 and 7. Detailed routing is not started until global routing is
-  clear, so the round-0 stop in `flow/route.mk` stays and the third pass
-  has no routed database.
-- The clock tree meets 350 ps and 80 ps at the tree step of the third pass
-  (274.5 and 51.5 ps at SS, placement parasitics), and waits for routing
-  and extraction. Setup at the tree step misses by 43.4 ps on the write
-  data registers of banks 15 and 9.
-- Hold at FF, clock slew and port skew, electrical slew, DRC and LVS are
-  judged on the second pass's unfinished route and wait for a routed
-  third pass.
-- IR drop. The grid over the banks is new (`flow/pdn.tcl`). The sign-off
-  check now takes each bank at its Liberty power (about 6.2 mW, above the
-  requirements' 1.8 mW); the project's own analysis at 1.8 mW stands in
-  where that check fails (1.93% on VDD and 1.99% on VSS on the third pass's rerun at 1.8 mW a bank).
-- Cells: about 94,000 as routed against the requirements' 50,000
-  (specification, Cells).
-- The ECO stage (`make eco`, `flow/eco.tcl`) has run only its first part
-  (extraction and slew repair) on the second pass's database.
-- The hand-off views and the clock and hold summaries are from the second
-  pass's database; release 1.0 waits for a routed third pass.
-- Two surviving mutants in the clock gate wrapper are argued equivalent;
-  a copy merge sweep over every bank was added to the bench and does not
-  kill them (`doc/design_review.rst`).
+- The `scan_en` tree named each net as the buffer that drives it, which a
+  Verilog netlist cannot hold, and left its buffers' supply pins
+  unconnected. In the release run this stopped the sign-off checks rtl,
+  structure, crossings, equiv, power, ir and the final netlist's gate
+  simulation, and failed grid and parasitics. Fixed in `flow/scan_tree.tcl`
+  after the release (`8af2217`) and checked at placement; not yet through
+  a whole run.
+- Setup: -682.9 ps at SS. Global routing with M2 held back at 50% (which
+  made detailed routing converge) detoured the LSU grant's long nets. With
+  `-resistance_aware` the same global route estimates -88.4 ps; this is in
+  the flow since `5f8d175` and has not yet been through detailed routing.
+  The remaining miss is at its cause in the RTL: the LSU grant crosses the
+  south band twice in one cycle into the LSU access gate and the banks'
+  write data (runs/fifth_pass.rst).
+- The ECO stage: its incremental global route after 6,204 repaired cells
+  had not ended after 1 h 38 min, so the release passed it over
+  (`ULM_ECO_SKIP`). Without it, hold at FF (-13.3 ps), slew (2,475 pins)
+  and capacitance (11 pins) stay unrepaired.
+- Clock skew at SS (92.5 ps against 80) and one clock pin's slew at TT.
+- IR drop on VSS: 2.06% by the project's own analysis at 1.8 mW a bank;
+  the sign-off check must run on a readable netlist.
+- The chain checker of `make scan-sim` stops on the netlist's `assign`
+  statements, so the shift simulation did not run on the release.
+- The Liberty view's scan output setup misses the read-back check's
+  tolerance (20.1 ps at SS).
+- `runs/signoff.csv` holds the second pass's figures (the record check
+  fails).
+- Cells: 95,075 against the requirements' 50,000 (specification, Cells).
+- Two surviving mutants in the clock gate wrapper are argued equivalent
+  (`doc/design_review.rst`).
+
+The commits after `5c9716e` change the flow (`8af2217`, `5f8d175`) and
+the records; the release's figures are from `5c9716e`.
 
 ## RTL freeze
 
@@ -131,6 +129,8 @@ from a report, a review or a failing test:
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stage by stage to GDS; each stage is redone when the contents of its inputs change |
 | `make grt-probe` | one global route of `3_place.odb` with its congestion picture, to judge a placement |
 | `make signoff` | `make final`, then the whole `signoff run` and the project's own scripts; hours on 15 cores, outside CI. `RECORD=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff "ULM_ECO_SKIP=reason"` | the same with the ECO stage passing the routed database on unrepaired, the reason printed and hashed into the stage's key; the release run used it (routing at 14 threads, the stages after it at 8) |
+| `make route-picture` | the picture of the final GDS, `build/flow/ulm_route.png` |
 | `make views`, `make views-check`, `make views-check-fails` | the hand-off views from the routed database, their read-back checks, and each check failing on a damaged copy |
 | `make floorplan-check` | holds a placed or routed database to the frozen outline and the floorplan and scan targets |
 | `make clock-report`, `make hold-report` | arrival at every flop and bank clock pin, and hold with the hold buffers' area, in both modes at SS and FF, with summaries in `runs/` |
