@@ -240,4 +240,19 @@ What follows
   full global route.
 - Setup at its cause: the LSU grant crosses the south band twice in one
   cycle (see above).
-- The chain checker of ``make scan-sim`` must read assign statements.
+- The release netlist must compile: the scan_en tree fix is in the flow
+  since 8af2217.
+
+Scan shift on the release netlist
+---------------------------------
+
+After the run, the chain checker (``scripts/check_scan.py``) was taught to
+read an ``assign`` that gives one net another's value, and to stop on any
+other form (seen on ``assign b = a & a``). On the release netlist its walk
+then finds 32 chains and 9,091 scan flops (longest 285), and Icarus stops
+on the scan_en tree's names. A copy of the netlist with the tree's nets
+renamed (``_net`` appended, by sed, in the session's scratch area) passes
+``make scan-sim SCAN_NETLIST=<copy>``: 413 shift cycles, every chain's
+delay and parity as walked, every flop on one chain. ``make
+scan-sim-fails`` on the same copy fails as it must (chain 0 run into
+chain 1).

@@ -21,6 +21,7 @@ class Netlist:
         self.outputs = set()
         self.cells = {}
         self.driver = {}
+        self.alias = {}
         self.spans = {}
         with open(path) as handle:
             self.text = handle.read()
@@ -51,12 +52,26 @@ class Netlist:
             elif word == "wire":
                 pass
             elif word == "assign":
-                raise SystemExit(f"check_scan: assign statements are not handled: {' '.join(statement)}")
+                self.assign(statement)
             elif len(statement) > 2 and statement[2] == "(":
                 self.instance(statement, start, tokens[end][1] + 1)
             else:
                 raise SystemExit(f"check_scan: statement not understood: {' '.join(statement[:8])}")
             position = end + 1
+
+    def assign(self, statement):
+        # Only one net given another's value, as the netlist writer joins a
+        # port to the net that drives it; anything else is not understood.
+        if "=" not in statement:
+            raise SystemExit(f"check_scan: assign statement not understood: {' '.join(statement)}")
+        equals = statement.index("=")
+        left = self.nets(statement[1:equals])
+        right = self.nets(statement[equals + 1:])
+        if len(left) != 1 or len(right) != 1 or not re.fullmatch(r"[A-Za-z_\\][^\s\[\]]*(\[\d+\])?", right[0]):
+            raise SystemExit(f"check_scan: assign statement not understood: {' '.join(statement)}")
+        if left[0] in self.alias:
+            raise SystemExit(f"check_scan: {left[0]} is assigned twice")
+        self.alias[left[0]] = right[0]
 
     def declare(self, direction, words):
         width = None
@@ -130,6 +145,10 @@ def walk(netlist):
         if net not in netlist.outputs:
             chain["error"] = f"no port {net}"
         while chain["error"] is None:
+            aliased = set()
+            while net in netlist.alias and net not in aliased:
+                aliased.add(net)
+                net = netlist.alias[net]
             if net in netlist.inputs:
                 chain["start"] = net
                 if net != f"scan_in[{index}]":

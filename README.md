@@ -40,7 +40,7 @@ TT and FF with 5% OCV and the specification's uncertainty.
 | bench coverage | 90% of lines and branches | 99.35% of lines, 98.99% of branches | met | release, `signoff` coverage |
 | bench mutants | 85% of all, 70% in control | 29 of 30, 19 of 20; two survivors in the clock gates, argued equivalent | met | release, `signoff` mutants |
 | outline | frozen die 253.260 x 126.630 um (32,070.3 um2) | as frozen | met | release, `make floorplan-check` |
-| scan | every flop on one of 32 chains | 9,091 flops on 32 chains; the chain simulation did not run (its checker stops on an `assign` in the netlist) | **open** | release, `make floorplan-check`, `make scan-sim` |
+| scan | every flop on one of 32 chains | 9,091 flops on 32 chains; the shift passes through all 32 chains on a copy of the release netlist with the `scan_en` tree's nets renamed, and the netlist itself does not compile (see below) | **open** | release, `make floorplan-check`, `make scan-sim` |
 | reset, four-state | no control output unknown after reset | pass | met | release, `make xreset-sim` |
 | cells | about 50,000 in the requirements; the specification plans about 94,000 from the units' own count | 95,075 | **missed** against the requirements | release |
 | routing | no overflow, no violation | global route 0 overflows; detailed route 0 violations after 9 rounds (1 h 22 min); the sign-off routing check finds nothing | met | release |
@@ -94,8 +94,11 @@ with its figure):
 - Clock skew at SS (92.5 ps against 80) and one clock pin's slew at TT.
 - IR drop on VSS: 2.06% by the project's own analysis at 1.8 mW a bank;
   the sign-off check must run on a readable netlist.
-- The chain checker of `make scan-sim` stops on the netlist's `assign`
-  statements, so the shift simulation did not run on the release.
+- The chain checker of `make scan-sim` stopped on the netlist's `assign`
+  statements in the release run; it reads them since `SCANFIX`. The
+  release netlist then does not compile in Icarus (the `scan_en` tree's
+  names), and a copy with those nets renamed passes the shift through all
+  32 chains (`make scan-sim SCAN_NETLIST=...`; runs/fifth_pass.rst).
 - The Liberty view's scan output setup misses the read-back check's
   tolerance (20.1 ps at SS).
 - `runs/signoff.csv` holds the second pass's figures (the record check
