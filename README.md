@@ -95,7 +95,7 @@ with its figure):
 - IR drop on VSS: 2.06% by the project's own analysis at 1.8 mW a bank;
   the sign-off check must run on a readable netlist.
 - The chain checker of `make scan-sim` stopped on the netlist's `assign`
-  statements in the release run; it reads them since `SCANFIX`. The
+  statements in the release run; it reads them since `9765522`. The
   release netlist then does not compile in Icarus (the `scan_en` tree's
   names), and a copy with those nets renamed passes the shift through all
   32 chains (`make scan-sim SCAN_NETLIST=...`; runs/fifth_pass.rst).
