@@ -142,7 +142,7 @@ from a report, a review or a failing test:
 | `make model` | both Murphi models (needs the Debian package `rumur`; not part of CI) |
 
 `.ci/run` runs `make test` and `make flow-ci`, and passed in 14 minutes on 15 cores
-from an empty build folder (commit `10dc8f1`, with a detailed route running beside it). Build results go
+from an empty build folder (commit `25ed3aa`, 13 min 49 s). Build results go
 to `build/`, which can be a link to a cache folder.
 
 ## Tools
