@@ -55,11 +55,14 @@ module ulm_req_xbar (
 
     assign read_any = read_rd0[bank] | read_rd1[bank] | read_lsu[bank] | read_copy;
 
+    // The LSU's row is the default, so that its grant, which is formed last and reaches
+    // every bank, selects nothing here: it only enables the register. The sources are
+    // one-hot, so with the LSU granted no other select is set.
     always_comb begin
-      read_row = copy_source_row;
-      if (read_rd0[bank]) read_row = rd0_row;
+      read_row = lsu_row[bank];
+      if (read_copy) read_row = copy_source_row;
       if (read_rd1[bank]) read_row = rd1_row;
-      if (read_lsu[bank]) read_row = lsu_row[bank];
+      if (read_rd0[bank]) read_row = rd0_row;
     end
 
     always_ff @(posedge clk) begin
@@ -76,8 +79,9 @@ module ulm_req_xbar (
       end
     end
 
-    // Store data of the LSU, one lane for each half. The grant is folded into the decoded
-    // selects so that each data bit is a single AND-OR over its sources.
+    // Store data of the LSU, one lane for each half. The selects are decoded from the
+    // LSU's own registers only: the LSU is the default write source below, so its grant
+    // (formed last, after the other sources' asks) selects no data bit.
     logic [1:0][15:0] lsu_take;
     logic [31:0]      lsu_low;
     logic [31:0]      lsu_high;
@@ -86,8 +90,8 @@ module ulm_req_xbar (
       lsu_low = 32'd0;
       lsu_high = 32'd0;
       for (int lane = 0; lane < 16; lane++) begin
-        lsu_take[0][lane] = write_lsu[bank] && lsu_lane_select[2 * bank] == 4'(lane);
-        lsu_take[1][lane] = write_lsu[bank] && lsu_lane_select[2 * bank + 1] == 4'(lane);
+        lsu_take[0][lane] = lsu_lane_select[2 * bank] == 4'(lane);
+        lsu_take[1][lane] = lsu_lane_select[2 * bank + 1] == 4'(lane);
         lsu_low = lsu_low | ({32{lsu_take[0][lane]}} & lsu_data[32 * lane +: 32]);
         lsu_high = lsu_high | ({32{lsu_take[1][lane]}} & lsu_data[32 * lane +: 32]);
       end
@@ -113,20 +117,27 @@ module ulm_req_xbar (
 
     assign write_any = write_reg[bank] | write_fill[bank] | write_lsu[bank] | write_copy[bank] | write_clear;
 
-    // The arbiter grants at most one write source to a bank, so the selects are one-hot
+    // The arbiter grants at most one write source to a bank, so the selects are one-hot.
+    // The LSU, the lowest priority, is the default: its fields are taken when no other
+    // source is granted, and the registers load only when some source is (write_any). A
+    // clear writes zero data. The LSU's grant thus reaches only the enables.
+    logic lsu_default;
+
+    assign lsu_default = !(write_reg[bank] | write_fill[bank] | write_copy[bank] | write_clear);
+
     always_comb begin
       write_row = ({7{write_reg[bank]}} & wr_row)
                 | ({7{write_fill[bank]}} & fill_row)
-                | ({7{write_lsu[bank]}} & lsu_row[bank])
+                | ({7{lsu_default}} & lsu_row[bank])
                 | ({7{write_copy[bank]}} & copy_target_row)
                 | ({7{write_clear}} & clear_row);
       write_halves = ({2{write_reg[bank]}} & wr_lanes[2 * PAIR +: 2])
                    | ({2{write_fill[bank]}} & fill_halves)
-                   | ({2{write_lsu[bank]}} & lsu_halves[bank])
+                   | ({2{lsu_default}} & lsu_halves[bank])
                    | {2{write_copy[bank] | write_clear}};
       write_data = ({64{write_reg[bank]}} & wr_data[64 * PAIR +: 64])
                  | ({64{write_fill[bank]}} & {2{fill_data[32 * PAIR +: 32]}})
-                 | {lsu_high, lsu_low}
+                 | ({64{lsu_default}} & {lsu_high, lsu_low})
                  | ({64{write_copy[bank]}} & copy_data);
     end
 
