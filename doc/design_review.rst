@@ -404,6 +404,17 @@ of the models themselves.
        route (runs/scan_order.rst)
      - 15,054 to 8,167 overflows at 10% with no rounds, none after four
        rounds, on the placement
+   * - L7
+     - The release run's worst setup paths at SS (-682.9 ps, 3,332
+       endpoints) ran from the LSU's attempt banks through its grant into
+       all 1,024 write data selects of the request crossbar: the grant, the
+       last to form, was folded into every data bit's AND-OR.
+     - serious
+     - The LSU is the default source of each bank's write row, half mask
+       and data and of its read row; its grant reaches only the enables.
+       The sources are one-hot, so the function is unchanged.
+     - bench; setup at SS in the next full run
+     - open: the bench passes; timing in the next full run
 
 The counterexamples of F1 to F5 are directed tests of the testbench in
 ``test=model_pipeline`` and ``test=model_cache``. The model page describes

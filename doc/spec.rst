@@ -936,6 +936,20 @@ This is about 700 ps of the 909 ps, with about 200 ps of margin. The row
 formed beside the arbitration and reaches the crossbar's row select at about
 the same time as the grants, so it adds little to the path.
 
+The LSU's grant is the last of the grants to form: it waits for the
+register ports' and the fill's asks, and it comes from the arbitration
+beside the row to the LSU's attempt registers under it and back. The
+request crossbar therefore takes the LSU as the default source of each
+bank's write row, half mask and data and of its read row: the LSU's fields
+are selected whenever no other source is granted to the bank, and the
+registers load only when some source is. The sources are one-hot, so this
+selects the same value in every cycle in which a register loads, and the
+LSU's grant reaches only the banks' read and write enables, the write clock
+gates and the read row registers' load enables, instead of every write data
+bit. (The release run's worst setup
+paths at SS, -682.9 ps, ran from the LSU's attempt banks through its grant
+into the 1,024 write data selects.)
+
 The trial placement reports a worst setup slack of -6.6 ps (total -6.9 ps)
 at SS after placement repair, with 13.2% of the cells SLVT. This is before
 the clock tree and routing, and the macro paths in it rest on the
