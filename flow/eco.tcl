@@ -88,6 +88,25 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 
+# The incremental global route takes the route stage's layer adjustments,
+# so that the new guides ask of each layer what the routed nets were given.
+# The routed nets' wires count as fixed usage and already fill some edges
+# past the global router's capacity, which no rerouting of the changed nets
+# can clear: without -allow_congestion the router adds neighbouring nets and
+# reroutes again while any overflow is left (the release run's ECO ran 1 h
+# 38 min so and was stopped). The rounds are bounded, the overflow that is
+# left is printed, and detailed routing resolves it; its own report (below)
+# is the measure.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ULM_LAYER_ADJUSTMENT)
+set adjust [regexp -all -inline {\S+} $::env(ULM_LAYER_ADJUSTMENTS)]
+if {[llength $adjust] % 2 != 0} {
+  error "ULM_LAYER_ADJUSTMENTS needs pairs of layer and fraction: $adjust"
+}
+foreach {layer fraction} $adjust {
+  set_global_routing_layer_adjustment $layer $fraction
+}
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
 # Setup and slew with scan_en held low, as in the functional mode. Hold then
@@ -142,7 +161,12 @@ dict for {name net} $rewired {
   }
 }
 puts "eco: [llength $changed] cells new or changed, wires of [dict size $rewired] nets destroyed"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+set eco_grt_start [clock seconds]
+global_route -end_incremental -allow_congestion -resistance_aware -verbose \
+  -congestion_iterations 10 \
+  -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: incremental global route took [expr {[clock seconds] - $eco_grt_start}] s"
 
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 eco_figures "after repair, before routing"
