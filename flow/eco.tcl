@@ -168,6 +168,28 @@ global_route -end_incremental -allow_congestion -resistance_aware -verbose \
   -congestion_report_file $reports/eco_congestion.rpt
 puts "eco: incremental global route took [expr {[clock seconds] - $eco_grt_start}] s"
 
+# Every other signal wire goes too, and detailed routing draws all nets
+# again along their guides (the changed nets' new ones, the others' from the
+# route stage). With the unchanged nets' wires kept, the detailed route of
+# this block's first ECO on a clean route reached 1,963,514 violations at 40%
+# of its first round and 44 GB, and was stopped.
+set destroyed 0
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unguided
+  }
+}
+puts "eco: wires of all $destroyed routed signal nets destroyed, $unguided nets with pins and no guide"
+
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 eco_figures "after repair, before routing"
 
