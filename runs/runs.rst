@@ -25,6 +25,8 @@ third pass, bebf3ab   global route   -38.5    -4,881   --    18,969   --      94
 probe S [4]           placement      -59.7    --       --    8,167    --      --     --
 fourth pass, 2e9e331  detailed route -111.3   -35,636  6.8   0        1,733   95,075 12,040.3
 fifth pass [5]        GDS            -682.9   -889,800 -13.3 0        0       95,075 12,040.3
+sixth pass 6a [6]     GDS            -125.1   -48,930  -9.1  0        0       87,851 11,440.9
+sixth pass 6b [6]     GDS, ECO       -371.4   -74,250  0.3   0        0       88,770 11,540.4
 ===================== ============== ======== ======== ===== ======== ======= ====== ===============
 
 [1] stopped after 23 congestion rounds at the platform's 25% layer
@@ -47,6 +49,14 @@ rerouting rounds the same placement routed globally with no overflow
 routed database with extracted parasitics (hold at FF); DRC is the
 router's count at its end, and the sign-off command's DRC, LVS and routing
 checks find nothing either.
+
+[6] the sixth pass (runs/sixth_pass.rst): RTL and routing from commit
+64b9741 (the request crossbar's LSU default source, resistance-aware
+global routing, the scan_en tree fix); 6a passed the ECO over (639a0bc),
+6b ran the ECO that routes every net again (6deb4df). Timing and hold are
+the sign-off runs' as in [5]; TNS is the sign-off run's total of the
+missing endpoints at SS. The tree step read -77.4 ps (155 endpoints) and
+global routing -120.6 ps.
 
 The fourth pass's timing is the tree step's; its DRC is the router's count
 after round 14, when the run was stopped (runs/fourth_pass.rst).
