@@ -413,8 +413,11 @@ of the models themselves.
      - The LSU is the default source of each bank's write row, half mask
        and data and of its read row; its grant reaches only the enables.
        The sources are one-hot, so the function is unchanged.
-     - bench; setup at SS in the next full run
-     - open: the bench passes; timing in the next full run
+     - bench; setup at SS in the sixth pass's sign-off run
+       (runs/sixth_pass.rst)
+     - the bench passes; setup at SS -125.1 ps (1,620 endpoints) without
+       the ECO, no write data select among the misses; the worst paths
+       are now the LSU return and the LSU gates' enables (open)
 
 The counterexamples of F1 to F5 are directed tests of the testbench in
 ``test=model_pipeline`` and ``test=model_cache``. The model page describes
