@@ -97,16 +97,8 @@ set cells_before [llength [$block getInsts]]
 # 38 min so and was stopped). The rounds are bounded, the overflow that is
 # left is printed, and detailed routing resolves it; its own report (below)
 # is the measure.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ULM_LAYER_ADJUSTMENT)
-set adjust [regexp -all -inline {\S+} $::env(ULM_LAYER_ADJUSTMENTS)]
-if {[llength $adjust] % 2 != 0} {
-  error "ULM_LAYER_ADJUSTMENTS needs pairs of layer and fraction: $adjust"
-}
-foreach {layer fraction} $adjust {
-  set_global_routing_layer_adjustment $layer $fraction
-}
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join $::env(ULM_ROOT) flow route_layers.tcl]
+ulm_route_layers
 global_route -start_incremental
 
 # Setup and slew with scan_en held low, as in the functional mode. Hold then

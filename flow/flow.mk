@@ -26,8 +26,8 @@ FLOW_FLOORPLAN_INPUTS := flow/layout.mk flow/outline.tcl flow/macros.tcl flow/ta
 FLOW_PLACE_INPUTS := flow/layout.mk flow/place_timing.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/clock_gates.tcl \
   flow/scan_tree.tcl
 FLOW_CTS_INPUTS := flow/clock.mk flow/cts.tcl flow/cts_repair.tcl constraints/ulm_func.sdc
-FLOW_ROUTE_INPUTS := flow/route.mk flow/global_route.tcl
-FLOW_ECO_INPUTS := flow/route.mk flow/eco.tcl constraints/ulm_func.sdc
+FLOW_ROUTE_INPUTS := flow/route.mk flow/global_route.tcl flow/route_layers.tcl
+FLOW_ECO_INPUTS := flow/route.mk flow/eco.tcl flow/route_layers.tcl constraints/ulm_func.sdc
 FLOW_TOOLS = $(shell yosys -V; openroad -version)
 
 # Stage $(1) runs the ORFS targets $(4) unless its key matches the one that
