@@ -20,7 +20,9 @@ ended in two databases:
 - **6a**, commit `639a0bc` with the ECO stage passed over
   (`ULM_ECO_SKIP`): the routed database as the router left it;
 - **6b**, commit `6deb4df`, the flow as it stands: the ECO stage repairs
-  the routed database and routes every net again.
+  the routed database and routes every net again. (`f46d447` after it
+  moves the route stage's layer settings into one procedure, with the
+  same settings; the route and ECO stages' keys change with it.)
 
 Setup at SS is the main miss of both (-125.1 ps in 6a, -371.4 ps in 6b),
 and the ECO made it worse (see below).
