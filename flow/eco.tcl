@@ -38,6 +38,14 @@ foreach corner {slow fast} {
 }
 read_db $results/5_4_routed.odb
 source $::env(ULM_ROOT)/flow/setup.tcl
+# The cells that the flow bars (DONT_USE_CELLS, flow/flow.mk) are barred here
+# too: the platform's steps set them, this script is not one of them. Without
+# it the sixth pass's ECO (6b) drove long routes with HB1xp67 repair buffers
+# (wire37145: 46.2 fF against its 23.0 fF limit, 448 ps on the worst path).
+if {![info exists ::env(DONT_USE_CELLS)] || [string trim $::env(DONT_USE_CELLS)] eq ""} {
+  error "eco: DONT_USE_CELLS is not set"
+}
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(ULM_FLOW_SDC)
 set_propagated_clock [all_clocks]
