@@ -119,6 +119,11 @@ for {set band_pair 0} {$band_pair < $chains} {incr band_pair} {
 
 # stitch
 set lengths {}
+set added_buffers 0
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$port_buffer_master eq "NULL"} {
+  error "no BUFx2_ASAP7_75t_R for the scan_out port buffers"
+}
 for {set band_pair 0} {$band_pair < $chains} {incr band_pair} {
   set chain [lindex $ports $band_pair 0]
   set members_here [dict get $members $band_pair]
@@ -166,17 +171,40 @@ for {set band_pair 0} {$band_pair < $chains} {incr band_pair} {
     error "scan_out\[$chain\] has no tie cell to replace"
   }
   if {$sink eq $scan_out} {
-    $scan_out disconnect
-    $scan_out connect $previous
+    # No port buffer: the tie cell gives way to a new one, so that no
+    # scan_out port meets a flop's output directly. It takes the tie's place
+    # until global placement moves it.
+    lassign [$tie getLocation] tie_x tie_y
+    odb::dbInst_destroy $tie
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    $buffer setLocation $tie_x $tie_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    incr added_buffers
   } else {
     $sink disconnect
     $sink connect $previous
-  }
-  if {[llength [$out_net getITerms]] == 1 && [llength [$out_net getBTerms]] == 0} {
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $out_net
+    if {[llength [$out_net getITerms]] == 1 && [llength [$out_net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $out_net
+    }
   }
   lappend lengths [llength $members_here]
 }
 
-puts "scan stitch: $chains chains over $count flops, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops each, $borrowed tails taken from a neighbouring chain, $buffered_tails ending on a flop that also drives a buffer"
+global_connect
+foreach chain_index [lsort -integer [lmap pair $ports {lindex $pair 0}]] {
+  set port_net [[$block findBTerm "scan_out\[$chain_index\]"] getNet]
+  set drivers {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[llength $drivers] != 1 || ![string match BUF* [lindex $drivers 0]]} {
+    error "scan_out\[$chain_index\] is driven by {$drivers}, not by one buffer"
+  }
+}
+
+puts "scan stitch: $chains chains over $count flops, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops each, $borrowed tails taken from a neighbouring chain, $buffered_tails ending on a flop that also drives a buffer, $added_buffers scan_out port buffers added"

@@ -247,8 +247,7 @@ module ulm #(
   logic [31:0][3:0]  att_select;
   logic [511:0]      att_data;
   logic              att_grant;
-  logic [15:0][4:0]  ret_lsu_words;
-  logic [15:0]       ret_lsu_take;
+  logic [15:0][31:0] ret_lsu_select;
   logic [511:0]      ret_lsu_data;
   logic [24:0]       lookup_line;
   logic              lookup_valid;
@@ -296,8 +295,7 @@ module ulm #(
     .att_select       (att_select),
     .att_data         (att_data),
     .att_grant        (att_grant),
-    .ret_words        (ret_lsu_words),
-    .ret_take         (ret_lsu_take),
+    .ret_select       (ret_lsu_select),
     .ret_data         (ret_lsu_data),
     .lookup_line      (lookup_line),
     .lookup_valid     (lookup_valid),
@@ -543,8 +541,7 @@ module ulm #(
     .rd0_err        (ret_rd0_err),
     .rd1_half       (ret_rd1_half),
     .rd1_err        (ret_rd1_err),
-    .lsu_word       (ret_lsu_words),
-    .lsu_take       (ret_lsu_take),
+    .lsu_select     (ret_lsu_select),
     .rd0_data       (ret_rd0_data),
     .rd1_data       (ret_rd1_data),
     .lsu_data       (ret_lsu_data)

@@ -48,9 +48,8 @@ module ulm_lsu_seq #(
   output logic [511:0]           att_data,
   input  logic                   att_grant,
 
-  // P4 return
-  output logic [15:0][4:0]       ret_words,
-  output logic [15:0]            ret_take,
+  // P4 return: for each lane, the one of the 32 half-bank words that it takes, or none
+  output logic [15:0][31:0]      ret_select,
   input  logic [511:0]           ret_data,
 
   // Cache tags
@@ -658,16 +657,29 @@ module ulm_lsu_seq #(
     end
   end
 
-  // Access fields
+  // Access fields. They load whenever the access register is free and a request is at
+  // the head, which covers every cycle that loads an access or a token. In the other
+  // such cycles no access is loaded, so the register is empty in the next cycle and
+  // nothing reads its fields. The enable thus waits only for the LSU grant, not for the
+  // sequencer's next-state logic and the limit checks behind load_access.
   logic access_clk;
+  logic field_load;
+
+  assign field_load = att_free && head_valid;
 
   ulm_clock_gate u_access_gate (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .enable    (load_access || load_token),
+    .enable    (field_load),
     .gated_clk (access_clk)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(load_access || load_token) || field_load);
+    end
+  end
 
   always_ff @(posedge access_clk) begin
     att_tag <= head_tag;
@@ -685,7 +697,7 @@ module ulm_lsu_seq #(
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .enable    (load_access && is_store),
+    .enable    (field_load && is_store),
     .gated_clk (data_clk)
   );
 
@@ -707,6 +719,7 @@ module ulm_lsu_seq #(
   logic [15:0][4:0] mem_words;
   logic         ret_valid;
   logic         ret_read;
+  logic [15:0][31:0] ret_select_next;
   logic         ret_first;
   logic         ret_last;
   logic         ret_err;
@@ -761,19 +774,26 @@ module ulm_lsu_seq #(
     ret_err <= mem_err;
     ret_tag <= mem_tag;
     ret_lanes <= mem_lanes;
-    ret_words <= mem_words;
+    ret_select <= ret_select_next;
+  end
+
+  // The return crossbar's selects are decoded in P3 and registered one-hot, one register
+  // a lane and half-bank word, so that no decode lies between the P4 registers and the
+  // 32-to-1 select beside the banks. A lane that takes no data selects no word.
+  for (genvar lane = 0; lane < 16; lane++) begin : g_ret_select
+    for (genvar word = 0; word < 32; word++) begin : g_word
+      assign ret_select_next[lane][word] = mem_read && mem_lanes[lane] && mem_words[lane] == 5'(word);
+    end
   end
 
   // Response data, one clock gate per lane, cleared by the first access of each request.
   // The return crossbar gives zero to a lane that does not take data.
-  assign ret_take = ret_read ? ret_lanes : 16'h0000;
-
   for (genvar lane = 0; lane < 16; lane++) begin : g_resp
     logic        capture;
     logic        resp_clk;
     logic [31:0] resp_word;
 
-    assign capture = ret_take[lane];
+    assign capture = ret_read && ret_lanes[lane];
 
     ulm_clock_gate u_resp_gate (
       .clk       (clk),

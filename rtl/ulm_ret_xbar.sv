@@ -5,8 +5,7 @@ module ulm_ret_xbar (
   input  logic              rd0_err,
   input  logic              rd1_half,
   input  logic              rd1_err,
-  input  logic [15:0][4:0]  lsu_word,
-  input  logic [15:0]       lsu_take,
+  input  logic [15:0][31:0] lsu_select,
   output logic [511:0]      rd0_data,
   output logic [511:0]      rd1_data,
   output logic [511:0]      lsu_data
@@ -29,8 +28,8 @@ module ulm_ret_xbar (
     assign rd1_data[64 * pair +: 64] = ({64{rd1_upper}} & bank_read_data[8 + pair]) | ({64{rd1_lower}} & bank_read_data[pair]);
   end
 
-  // LSU lanes: word w is bank w[3:0], half w[4]. A lane that takes no data selects
-  // nothing and returns zero.
+  // LSU lanes: word w is bank w[3:0], half w[4]. Each lane's select is one-hot, or zero
+  // for a lane that takes no data, which then returns zero.
   //
   // The select is built in the order of the bank row, so that few wires cross it.
   // Each group of two neighbouring pairs ORs its eight words next to the banks, and
@@ -40,9 +39,7 @@ module ulm_ret_xbar (
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     logic [31:0] select;
 
-    for (genvar word = 0; word < 32; word++) begin : g_select
-      assign select[word] = lsu_take[lane] && lsu_word[lane] == 5'(word);
-    end
+    assign select = lsu_select[lane];
 
     (* keep *) logic [3:0][31:0] group_word;
     (* keep *) logic [1:0][31:0] half_word;
