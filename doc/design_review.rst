@@ -418,6 +418,22 @@ of the models themselves.
      - the bench passes; setup at SS -125.1 ps (1,620 endpoints) without
        the ECO, no write data select among the misses; the worst paths
        are now the LSU return and the LSU gates' enables (open)
+   * - L8
+     - The sixth pass's worst setup paths at SS: the LSU return's word
+       select decode, from the 5-bit word registers through three long
+       wires to the selects beside the banks (-125.1 ps on the route), and
+       the LSU access and store data gates' enables behind the sequencer's
+       next-state logic and limit checks (-92.8 ps at the tree step).
+     - serious
+     - The word selects are decoded in P3 and registered one-hot (512
+       flops). The access fields load whenever the access register is free
+       and a request is at the head; every cycle that loads an access opens
+       the gate (RTL assertion), and in the others the register is empty in
+       the next cycle.
+     - bench; the same bench with the gate opened on ``head_valid`` alone;
+       setup at SS in the seventh pass (runs/seventh_pass.rst)
+     - the bench passes 15 of 15, and fails 8 of 15 with the bad enable;
+       the seventh pass's figures are in its record
 
 The counterexamples of F1 to F5 are directed tests of the testbench in
 ``test=model_pipeline`` and ``test=model_cache``. The model page describes

@@ -950,6 +950,18 @@ bit. (The release run's worst setup
 paths at SS, -682.9 ps, ran from the LSU's attempt banks through its grant
 into the 1,024 write data selects.)
 
+The LSU sequencer's access register (the P2 fields: row offsets, half
+masks, word selects, store data, tag) loads through two clock gates. Their
+enable is "the access register is free and a request is at the head"
+(``att_free && head_valid``, and ``is_store`` for the store data), not
+whether an access or a response token is loaded in this cycle. Every cycle
+that loads one opens the gates (an RTL assertion checks it), and in the
+other cycles with the gates open the register is empty in the next cycle,
+so nothing reads the fields. The enable then waits only for the LSU's grant,
+and not for the sequencer's next-state logic and limit checks behind the
+load, which were the sixth pass's worst tree-step paths (-92.8 ps into the
+gate copies' enables, runs/sixth_pass.rst).
+
 The trial placement reports a worst setup slack of -6.6 ps (total -6.9 ps)
 at SS after placement repair, with 13.2% of the cells SLVT. This is before
 the clock tree and routing, and the macro paths in it rest on the
@@ -959,6 +971,12 @@ P4 path
 ^^^^^^^
 
 The longest P4 path is the LSU return, from any bank to any lane register.
+The word selects of each lane are decoded in P3 and registered one-hot (16
+lanes x 32 half-bank words, 512 flops), so each select register can sit
+beside the bank whose word it selects and no decode lies in P4. With the
+selects registered as 5-bit words, the decode crossed three long wires
+between the LSU's registers and the banks and was the worst setup path of
+the sixth pass's route (-125.1 ps at SS, runs/sixth_pass.rst).
 
 ================================================ ==========
 item                                             ps at SS
@@ -1016,12 +1034,13 @@ LSU response register                                               520
 collector input registers (two reads of 18, one write of 540)       576
 register write data and mask in P2                                  528
 read rows and tags from P2 to P4                                    90
+LSU return word selects in P4, one-hot, 16 x 32                     512
 LSU input register                                                  1,052
 LSU lane rows, banks and halves in P2 (16 x 12), lane done mask     208
 fill buffer, one line of 1,024 bits, with entry and beat state      1,046
 slot table and moving segment                                       280
 dispatcher, L2 port, arbiter and other control                      260
-total                                                               6,912
+total                                                               7,424
 =================================================================== ======
 
 Before synthesis, the cells as placed with 64 tag entries were estimated
