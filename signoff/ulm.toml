@@ -10,6 +10,15 @@ gds = "build/flow/results/asap7/ulm/base/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# The design's bench again, with a check bound to every clock gate cell. It
+# looks inside the design, which the design's own bench may not do, so it
+# runs as an extra bench: it counts for coverage and mutants, but not at a
+# release.
+[[extra_bench]]
+top = "ulm_tb"
+files = ["model/ulm_ref_pkg.sv", "tb/ulm_tb_pkg.sv", "tb/ulm_tb.sv", "tb/ulm_gate_check.sv"]
+plusargs = ["+test=reset", "+test=review_link"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ulm_func.sdc"]
