@@ -553,3 +553,17 @@ changes such registers only where nothing reads them.
 Neither argument was checked by a tool. The mutation run's own proof finds
 a difference for both within two cycles of its start, at a point that its
 log does not name, so it settles nothing either way.
+
+Both survivors break the specification's rule that every clock gate is open
+from the second cycle of reset on, which no port shows. An extra bench
+(``tb/ulm_gate_check.sv``, the testbench's ``test=reset`` and
+``test=review_link`` with a check bound to every ``ICGx2_ASAP7_75t_L`` cell)
+fails a run in which any gate's enable is low in the second or a later
+cycle of reset, naming the gate. The check binds to the kit cell because
+the mutants are simulated on the flattened design, and it is an extra bench
+because the design's own bench may not look inside the design. With it the
+mutation run catches 30 of 30 and 20 of 20, and ``test=review_link`` catches
+both survivors. It fails on both hand-made mutants of the wrapper
+(``reset_hold <= rst_n`` and ``reset_hold <= 1'b0``), on all 75 gates. The
+design's own bench, which is the figure that counts at a release, still
+catches 29 of 30 and 19 of 20.

@@ -58,7 +58,7 @@ own checks. Bench figures come from the same sign-off runs. Timing is at SS
 | clock pin slew, port register skew | 60 ps at TT; the limit's skew | 43.9 ps; 27.0 ps | 44.1 ps; 26.1 ps | met (`signoff` clocks) |
 | electrical | Liberty slew and capacitance limits; a buffer at each port | slew 540 pins at SS, capacitance 2; 28 scan_out ports without a buffer | slew 263 pins at SS (worst 1.11 ns), capacitance 50 (repair buffers on long wires); 26 scan_out ports | **missed** |
 | static IR drop | 2% per rail | own analysis at 1.8 mW a bank: VDD 2.01%, VSS 1.85% | VDD 2.01%, VSS 1.85% | **missed**; the sign-off power and ir checks do not run (tool, below) |
-| `scan_en` latency | stated for the tester | 274.2 to 359.0 ps at SS, 163.4 to 239.8 ps at FF (late) | the sameEN | stated (`make clock-report`) |
+| `scan_en` latency | stated for the tester | 274.2 to 359.0 ps at SS, 163.4 to 239.8 ps at FF (late) | the same | stated (`make clock-report`) |
 | hand-off views | GDS, LEF, Liberty with clock latency, netlist, SPEF, SDC, pin order | built; `make views-check` passes (LEF; Liberty at most 7.8 ps outside the allowance, tolerance 12) | built; `make views-check` passes (Liberty at most 10.9 ps outside the allowance, LSU inputs' setup at SS) | met |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL, 16 passed | SIGNOFF FAIL, 16 passed | **open** |
 
