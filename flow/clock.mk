@@ -29,6 +29,11 @@ export ULM_LEAF_MATCH = 10
 
 export HOLD_SLACK_MARGIN = 10
 
+# Routing took back 130 ps of the tree step's setup estimate in the seventh
+# pass, so setup repair after the tree aims 60 ps above the clock. Placement
+# repair keeps no margin.
+export ULM_CTS_SETUP_MARGIN = 60
+
 # Setup repair after the tree and at global route stops once the worst path
 # is mended and 30% of the violating endpoints have been worked.
 export TNS_END_PERCENT = 30

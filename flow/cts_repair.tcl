@@ -329,7 +329,8 @@ update_arrivals
 # The tree as built, for the clock report while repair runs
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
-# setup and hold repair on the built tree
+# setup and hold repair on the built tree, with the tree step's own margin
+set ::env(SETUP_SLACK_MARGIN) $::env(ULM_CTS_SETUP_MARGIN)
 repair_timing_helper -setup
 
 # Hold repair runs with scan_en free, so that the shift paths into SI get
