@@ -433,7 +433,11 @@ of the models themselves.
      - bench; the same bench with the gate opened on ``head_valid`` alone;
        setup at SS in the seventh pass (runs/seventh_pass.rst)
      - the bench passes 15 of 15, and fails 8 of 15 with the bad enable;
-       the seventh pass's figures are in its record
+       in the seventh pass the response registers have +114.8 ps at SS
+       and the access gates' enables -4.2 ps (OpenSTA on the sign-off
+       run's parasitics), against -125.1 ps (6a) and -95.1 ps (6c) before;
+       setup at SS
+       -77.0 ps, now on the LSU address inputs (open)
 
 The counterexamples of F1 to F5 are directed tests of the testbench in
 ``test=model_pipeline`` and ``test=model_cache``. The model page describes

@@ -27,6 +27,9 @@ fourth pass, 2e9e331  detailed route -111.3   -35,636  6.8   0        1,733   95
 fifth pass [5]        GDS            -682.9   -889,800 -13.3 0        0       95,075 12,040.3
 sixth pass 6a [6]     GDS            -125.1   -48,930  -9.1  0        0       87,851 11,440.9
 sixth pass 6b [6]     GDS, ECO       -371.4   -74,250  0.3   0        0       88,770 11,540.4
+ECO 6c [7]            GDS, ECO       -95.1    --       2.7   0        0       --     --
+seventh pass [8]      GDS, ECO       -77.0    -2,981   -0.3  0        0       90,403 11,838.8
+probe E [9]           global route   -78.7    -2,092   1.5   0        --      --     --
 ===================== ============== ======== ======== ===== ======== ======= ====== ===============
 
 [1] stopped after 23 congestion rounds at the platform's 25% layer
@@ -90,3 +93,21 @@ The records:
   analysis, calibrated against the sign-off run.
 - third_pass.rst: the third pass to global routing, with the new clock
   tree, grid and row position.
+
+[7] the ECO of 6b with the flow's barred cells kept out of its repairs
+(d6a1b33), on the sixth pass's routed database (runs/seventh_pass.rst).
+Its sign-off run was stopped after the timing and electrical checks, so
+TNS and the cell count were not read out.
+
+[8] the seventh pass (runs/seventh_pass.rst): commit 9bbc43b (one-hot
+return selects, the LSU access register's gate enable, a buffer at each
+scan output, and the ECO with the cells barred). Timing and hold are the
+sign-off run's as in [5]. The tree step read +0.8 ps with ``scan_en`` held
+low (OpenSTA, placement parasitics) and global routing -84.1 ps.
+
+[9] the seventh pass's placement with the tree step's setup repair asked
+for 60 ps of margin (0207b99), to global routing. The tree step read
++17.1 ps with ``scan_en`` held low (OpenSTA, placement parasitics). WNS
+and TNS here are the global-route step's own (``scan_en`` free), and hold
+is the tree step's.
+
