@@ -36,8 +36,9 @@ took 67 min.
 
 The sign-off run was stopped after its timing, electrical and power checks
 had reported, because its routing check and the seventh pass's detailed
-routing together came close to the machine's memory (see below). Its
-clocks, routing and record checks did not report. Figures::
+routing together came close to the machine's memory (see below). The
+checks that report after its timing (routing, clocks, sdc, constrained,
+exceptions, goals and record) did not report. Figures::
 
     setup/func  SS -95.1 ps, 289 of 21,141 endpoints
                 (u_lsu_seq.check_wg[2] to u_lsu_seq.u_access_gate.u_icg_38/ENA)
@@ -71,8 +72,8 @@ cell area.
 Run 7: synthesis to GDS at 9bbc43b
 ----------------------------------
 
-Synthesis gave 73,324 cells with 9,524 flops (the sixth pass: 73,136 and
-9,092; the one-hot selects add 432). The chain stitch added a ``BUFx2`` at
+Yosys's statistics after synthesis count 73,324 cells with 9,524 flops
+(the sixth pass: 73,136 and 9,092; the one-hot selects add 432). The chain stitch added a ``BUFx2`` at
 each of the 32 ``scan_out`` ports (32 chains of 297 or 298 flops).
 Placement repair ended at +0.9 ps, where the sixth pass's stopped short of
 its violations.
@@ -81,7 +82,8 @@ At the tree step an OpenSTA report of the database (placement parasitics,
 ``scan_en`` held low, a scratch script) reads +0.8 ps and no missing
 endpoint, against -92.8 ps in the sixth pass. Of its 400 worst endpoints
 the least slack is on bank read rows, the LSU's attempt banks, its wait
-entry and the line lookup, none on an LSU gate enable or on the return.
+entry and the line lookup. The LSU gate copies' enables come from +7.4 ps
+on (12 among the 400), and no response register is among them.
 Hold repair added 12,597 buffers (12,029).
 
 Global routing: no overflow, 1,412,727 um, 11.9 min; its own timing
@@ -153,8 +155,9 @@ The worst setup path is now an LSU address input. Its port buffer
 (``input622``, ``BUFx2_ASAP7_75t_L``) drives 50.3 fF over the long net to
 the lane compares, at a slew of 333 ps (104 ps), and a second ``BUFx2``
 takes another 205 ps; the compare itself is three gates. The port's
-budget leaves 420 ps of the cycle to the block. The same port buffers are
-among the slew misses (``place23728/A``, 0.431 ns).
+budget takes 420 ps of the cycle outside the block. The slew at that
+second buffer's input (``place23728/A``, 0.431 ns) is among the slew
+misses.
 
 An OpenSTA read of the final database with the sign-off run's SS
 parasitics (``scan_en`` held low, a scratch script) gives -66.7 ps, where
@@ -218,6 +221,31 @@ database's hash changed), and ``runs/ulm_route.png`` is the GDS of this run
 (``make route-picture``, scaled to 1000 x 500 pixels). There is no
 congestion picture: the congestion report of a global route with no
 overflow is empty.
+
+Probe E: a setup margin at the tree step
+----------------------------------------
+
+The tree step read +0.8 ps and the route -129.5 ps, so its repair had
+aimed at a figure that routing does not keep. Probe E took run 7's
+placement (the stage keys carried over) and ran the tree step and global
+routing again with ``SETUP_SLACK_MARGIN = 60`` for the tree step's repair
+only, in a clone at the lowest priority beside run 7's ECO:
+
+============================================= ============ ============
+figure                                        run 7        probe E
+============================================= ============ ============
+tree step, ``scan_en`` low (OpenSTA)          +0.8 ps      +17.1 ps
+repair's own final slack (setup)              +0.0 ps      +14.3 ps
+repair time                                   127 s        474 s
+global route, ``scan_en`` free, WNS           -84.1 ps     -78.7 ps
+global route, TNS                             -3.45 ns     -2.09 ns
+global route, overflow and wire               0, 1.413 m   0, 1.407 m
+============================================= ============ ============
+
+The repair did not reach the margin it was given (542 endpoints were left
+under it), and the area grew by 0.1%. The probe was not routed, so what it
+gains after detailed routing is not known. The setting is in the flow from
+0207b99, for the tree step only (``ULM_CTS_SETUP_MARGIN``).
 
 What follows
 ------------
