@@ -147,8 +147,8 @@ from a report, a review or a failing test:
 | `make scan-sim`, `make xreset-sim` | the scan shift simulation through all 32 chains, and the four-state reset simulation in Icarus; each has a `-fails` target |
 | `make model` | both Murphi models (needs the Debian package `rumur`; not part of CI) |
 
-`.ci/run` runs `make test` and `make flow-ci`, and passed from an empty
-build folder in 13 min 49 s on 15 cores (commit `25ed3aa`), and on a clean clone of `6deb4df` in 30 min 11 s at the lowest priority beside a detailed route. Build results go
+`.ci/run` runs `make test` and `make flow-ci`, and passed on a clean
+clone of `d6b6375` with an empty HOME in 12 min 52 s on 15 cores. Build results go
 to `build/`, which can be a link to a cache folder.
 
 ## Tools
