@@ -112,12 +112,13 @@ global_route -start_incremental
 # Setup and slew with scan_en held low, as in the functional mode. Hold then
 # sees scan_en free, without scan_en's own paths, which both sign-off modes
 # hold constant.
+# Margins: flow/route.mk.
 set_case_analysis 0 [get_ports scan_en]
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ULM_ECO_SETUP_MARGIN) -repair_tns $::env(ULM_ECO_TNS_PERCENT)
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ULM_ECO_HOLD_MARGIN)
 
 # A resized cell keeps its origin and its lock, and may now overlap its
 # neighbours, and a clone may take its original's lock: every new or

@@ -45,6 +45,18 @@ export PRE_GLOBAL_PLACE_TCL = $(ULM_ROOT)/flow/place_timing.tcl
 export PRE_RESIZE_TCL = $(ULM_ROOT)/flow/clock_gates.tcl
 export ULM_GATE_FANOUT = 24
 export POST_RESIZE_TCL = $(ULM_ROOT)/flow/place_repair.tcl
+# Extracted over estimated signal wire capacitance (flow/setup.tcl)
+export ULM_SIGNAL_CAP_SCALE = 1.35
+# Port buffers: buffer_ports gives every port a BUFx2, and no later repair
+# resized one on the LSU address inputs. In the seventh pass 3,558 of the
+# 3,564 port buffers were still BUFx2 at sign-off, and the worst setup path
+# ran through one (input622: 50.3 fF, 333 ps slew, -77.0 ps at SS).
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4f_ASAP7_75t_L
+# Slew and capacitance repair keeps 15% below Liberty's limits, for the
+# wires that the estimate still misses; 163 pins were over the slew limit
+# at sign-off in the seventh pass, on 38 nets.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 # Chains are stitched by location after global placement. The placement
 # without pins that runs first is skipped, since the pins are placed in the
 # floorplan, so a hook after it would find every flop unplaced.
