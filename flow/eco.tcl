@@ -4,6 +4,23 @@ source $::env(ULM_VARS)
 set results $::env(RESULTS_DIR)
 set reports $::env(ULM_ECO_REPORTS)
 file mkdir $reports
+# The round's input database, its detailed routing report and its margins
+# come from the stage (flow/flow.mk): the first round reads the routed
+# database, the second the first round's result.
+set input $::env(ULM_ECO_INPUT)
+foreach name {ULM_ECO_INPUT_DRC ULM_ECO_ROUND} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    error "eco: $name is not set"
+  }
+}
+switch -- $::env(ULM_ECO_ROUND) {
+  1 { set prefix ULM_ECO }
+  2 { set prefix ULM_ECO2 }
+  default { error "eco: no round $::env(ULM_ECO_ROUND)" }
+}
+set setup_margin $::env(${prefix}_SETUP_MARGIN)
+set hold_margin $::env(${prefix}_HOLD_MARGIN)
+puts "eco round $::env(ULM_ECO_ROUND): [file tail $input], setup margin $setup_margin ps, hold margin $hold_margin ps"
 
 # unfinished route
 # With the stop after the router's first round (flow/route.mk), the database
@@ -13,11 +30,11 @@ file mkdir $reports
 # ULM_ECO_SKIP, when set, gives the reason to pass the routed database on
 # unrepaired; the stage prints it, and the run's record must say so.
 if {[info exists ::env(ULM_ECO_SKIP)] && [string trim $::env(ULM_ECO_SKIP)] ne ""} {
-  file copy -force $::env(RESULTS_DIR)/5_4_routed.odb $::env(RESULTS_DIR)/5_route.odb
-  puts "eco skipped: $::env(ULM_ECO_SKIP); 5_route.odb is the routed database unchanged"
+  file copy -force $input $::env(RESULTS_DIR)/5_route.odb
+  puts "eco skipped: $::env(ULM_ECO_SKIP); 5_route.odb is [file tail $input] unchanged"
   exit 0
 }
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set drc_report $::env(ULM_ECO_INPUT_DRC)
 if {![file exists $drc_report]} {
   error "no detailed routing report at $drc_report"
 }
@@ -25,8 +42,8 @@ set file [open $drc_report]
 set route_violations [regexp -all -line {^violation type:} [read $file]]
 close $file
 if {$route_violations > 0} {
-  file copy -force $results/5_4_routed.odb $results/5_route.odb
-  puts "eco skipped: detailed routing left $route_violations violations, so 5_route.odb is the routed database unchanged"
+  file copy -force $input $results/5_route.odb
+  puts "eco skipped: detailed routing left $route_violations violations, so 5_route.odb is [file tail $input] unchanged"
   exit 0
 }
 
@@ -36,7 +53,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $library
   }
 }
-read_db $results/5_4_routed.odb
+read_db $input
 source $::env(ULM_ROOT)/flow/setup.tcl
 # The cells that the flow bars (DONT_USE_CELLS, flow/flow.mk) are barred here
 # too: the platform's steps set them, this script is not one of them. Without
@@ -115,10 +132,10 @@ global_route -start_incremental
 # Margins: flow/route.mk.
 set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ULM_ECO_SETUP_MARGIN) -repair_tns $::env(ULM_ECO_TNS_PERCENT)
+repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(ULM_ECO_TNS_PERCENT)
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(ULM_ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $hold_margin
 
 # A resized cell keeps its origin and its lock, and may now overlap its
 # neighbours, and a clone may take its original's lock: every new or

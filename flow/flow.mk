@@ -47,7 +47,7 @@ flow_stage_command = @mkdir -p $(FLOW_KEYS); \
     ( $(4) ) && echo $$key > $(FLOW_KEYS)/$(1).key; \
   fi
 
-.PHONY: synth floorplan gpl place cts grt route eco final clock-report hold-report flow-ci flow-checks floorplan-check floorplan-check-fails flow-report route-picture grt-probe
+.PHONY: synth floorplan gpl place cts grt route eco eco2 final clock-report hold-report flow-ci flow-checks floorplan-check floorplan-check-fails flow-report route-picture grt-probe
 
 synth:
 	$(call flow_stage,synth,none,$(FLOW_SYNTH_INPUTS),clean_synth do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
@@ -73,16 +73,31 @@ route: grt
 	$(call flow_stage_command,route,grt,$(FLOW_ROUTE_INPUTS),$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_routed.odb,$(FLOW_RESULTS)/5_4_routed.odb)
 
 ECO_REPORTS := $(FLOW_WORK)/eco
+ECO2_REPORTS := $(FLOW_WORK)/eco2
 
 # ULM_ECO_SKIP=reason passes the routed database on unrepaired, and the
 # reason is part of the stage's key.
 ULM_ECO_SKIP ?=
 
-eco: route $(FLOW_OBJECTS)/vars.tcl
-	$(call flow_stage_command,eco,route,$(FLOW_ECO_INPUTS),mkdir -p $(ECO_REPORTS) && env ULM_ECO_REPORTS=$(ECO_REPORTS) ULM_FLOW_SDC=$(FLOW_ROOT)/constraints/ulm_func.sdc RESULTS_DIR=$(FLOW_RESULTS) ULM_ECO_SKIP="$(ULM_ECO_SKIP)" $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 && grep '^eco' $(ECO_REPORTS)/eco.log,$(FLOW_RESULTS)/5_route.sdc,$(ULM_ECO_SKIP))
+# One ECO round: $(1) input database, $(2) its detailed routing report,
+# $(3) reports folder, $(4) round (1 or 2, whose margins flow/route.mk
+# gives). The round writes 5_route.odb and 5_route.sdc.
+eco_round = mkdir -p $(3) && env ULM_ECO_REPORTS=$(3) ULM_ECO_INPUT=$(1) ULM_ECO_INPUT_DRC=$(2) ULM_ECO_ROUND=$(4) \
+  ULM_FLOW_SDC=$(FLOW_ROOT)/constraints/ulm_func.sdc RESULTS_DIR=$(FLOW_RESULTS) ULM_ECO_SKIP="$(ULM_ECO_SKIP)" \
+  $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl > $(3)/eco.log 2>&1 && grep '^eco' $(3)/eco.log
 
-final: eco
-	$(call flow_stage,final,eco,$(FLOW_ROUTE_INPUTS),do-finish do-gds,$(FLOW_RESULTS)/6_final.gds)
+# The first round reads the routed database and keeps its result as
+# 5_5_eco1.odb; the second reads that, with the first round's detailed
+# routing report and parasitics extracted from its route. The final stage
+# reads the second round's 5_route.odb.
+eco: route $(FLOW_OBJECTS)/vars.tcl
+	$(call flow_stage_command,eco,route,$(FLOW_ECO_INPUTS),$(call eco_round,$(FLOW_RESULTS)/5_4_routed.odb,$(FLOW_WORK)/reports/asap7/ulm/base/5_route_drc.rpt,$(ECO_REPORTS),1) && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_eco1.odb,$(FLOW_RESULTS)/5_5_eco1.odb,$(ULM_ECO_SKIP))
+
+eco2: eco $(FLOW_OBJECTS)/vars.tcl
+	$(call flow_stage_command,eco2,eco,$(FLOW_ECO_INPUTS),$(call eco_round,$(FLOW_RESULTS)/5_5_eco1.odb,$(ECO_REPORTS)/eco_route_drc.rpt,$(ECO2_REPORTS),2) && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_eco2.odb,$(FLOW_RESULTS)/5_5_eco2.odb,$(ULM_ECO_SKIP))
+
+final: eco2
+	$(call flow_stage,final,eco2,$(FLOW_ROUTE_INPUTS),do-finish do-gds,$(FLOW_RESULTS)/6_final.gds)
 
 # clock arrivals at every flop and bank clock pin, by mode and corner, on the
 # routed database with its extracted parasitics (an empty SPEF estimates them)
