@@ -74,6 +74,8 @@ route: grt
 
 ECO_REPORTS := $(FLOW_WORK)/eco
 ECO2_REPORTS := $(FLOW_WORK)/eco2
+include $(FLOW_ROOT)/flow/eco.mk
+FLOW_ECO2_INPUTS := $(FLOW_ECO_INPUTS) flow/eco.mk
 
 # ULM_ECO_SKIP=reason passes the routed database on unrepaired, and the
 # reason is part of the stage's key.
@@ -81,7 +83,7 @@ ULM_ECO_SKIP ?=
 
 # One ECO round: $(1) input database, $(2) its detailed routing report,
 # $(3) reports folder, $(4) round (1 or 2, whose margins flow/route.mk
-# gives). The round writes 5_route.odb and 5_route.sdc.
+# and flow/eco.mk give). The round writes 5_route.odb and 5_route.sdc.
 eco_round = mkdir -p $(3) && env ULM_ECO_REPORTS=$(3) ULM_ECO_INPUT=$(1) ULM_ECO_INPUT_DRC=$(2) ULM_ECO_ROUND=$(4) \
   ULM_FLOW_SDC=$(FLOW_ROOT)/constraints/ulm_func.sdc RESULTS_DIR=$(FLOW_RESULTS) ULM_ECO_SKIP="$(ULM_ECO_SKIP)" \
   $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl > $(3)/eco.log 2>&1 && grep '^eco' $(3)/eco.log
@@ -94,7 +96,7 @@ eco: route $(FLOW_OBJECTS)/vars.tcl
 	$(call flow_stage_command,eco,route,$(FLOW_ECO_INPUTS),$(call eco_round,$(FLOW_RESULTS)/5_4_routed.odb,$(FLOW_WORK)/reports/asap7/ulm/base/5_route_drc.rpt,$(ECO_REPORTS),1) && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_eco1.odb,$(FLOW_RESULTS)/5_5_eco1.odb,$(ULM_ECO_SKIP))
 
 eco2: eco $(FLOW_OBJECTS)/vars.tcl
-	$(call flow_stage_command,eco2,eco,$(FLOW_ECO_INPUTS),$(call eco_round,$(FLOW_RESULTS)/5_5_eco1.odb,$(ECO_REPORTS)/eco_route_drc.rpt,$(ECO2_REPORTS),2) && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_eco2.odb,$(FLOW_RESULTS)/5_5_eco2.odb,$(ULM_ECO_SKIP))
+	$(call flow_stage_command,eco2,eco,$(FLOW_ECO2_INPUTS),$(call eco_round,$(FLOW_RESULTS)/5_5_eco1.odb,$(ECO_REPORTS)/eco_route_drc.rpt,$(ECO2_REPORTS),2) && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_eco2.odb,$(FLOW_RESULTS)/5_5_eco2.odb,$(ULM_ECO_SKIP))
 
 final: eco2
 	$(call flow_stage,final,eco2,$(FLOW_ROUTE_INPUTS),do-finish do-gds,$(FLOW_RESULTS)/6_final.gds)

@@ -29,13 +29,6 @@ export ULM_GRT_SETUP_MARGIN = 40
 export ULM_ECO_SETUP_MARGIN = 10
 export ULM_ECO_HOLD_MARGIN = 15
 export ULM_ECO_TNS_PERCENT = 100
-# A second round reads the first round's result with parasitics extracted
-# from its route. In the eighth pass the first round left 8 setup, 9 hold
-# and 8 slew misses at sign-off (worst hold -18.9 ps at a bank's write data
-# pin, which the round's own view of the route before it had above its
-# 15 ps margin): the second round mends what the first round's route left.
-export ULM_ECO2_SETUP_MARGIN = 10
-export ULM_ECO2_HOLD_MARGIN = 10
 
 # detailed route runs to the router's own end
 export SKIP_REPORT_METRICS = 1
