@@ -30,6 +30,8 @@ sixth pass 6b [6]     GDS, ECO       -371.4   -74,250  0.3   0        0       88
 ECO 6c [7]            GDS, ECO       -95.1    --       2.7   0        0       --     --
 seventh pass [8]      GDS, ECO       -77.0    -2,981   -0.3  0        0       90,403 11,838.8
 probe E [9]           global route   -78.7    -2,092   1.5   0        --      --     --
+eighth pass, 1st [10] GDS, ECO       -12.7    -38      -18.9 0        0       94,749 12,465.0
+eighth pass, 2nd [10] GDS, 2 ECOs    -8.8     -33      2.4   0        0       94,780 12,467.3
 ===================== ============== ======== ======== ===== ======== ======= ====== ===============
 
 [1] stopped after 23 congestion rounds at the platform's 25% layer
@@ -111,3 +113,10 @@ for 60 ps of margin (0207b99), to global routing. The tree step read
 and TNS here are the global-route step's own (``scan_en`` free), and hold
 is the tree step's.
 
+[10] the eighth pass (runs/eighth_pass.rst): the seventh pass's RTL with
+the wire capacitance estimate scaled by 1.35, ``BUFx4f`` port buffers,
+15% slew and capacitance margins, repair at global routing and the ECO's
+new margins (70ee9d3), then a second ECO round (84761c5). Timing and hold
+are the sign-off runs' as in [5], after the first and after the second
+ECO round. Global routing read +32.8 ps after its repair (``scan_en``
+held low) and the route -16.3 ps before the ECO.
