@@ -141,7 +141,7 @@ from a report, a review or a failing test:
 | `make model` | both Murphi models (needs the Debian package `rumur`; not part of CI) |
 
 `.ci/run` runs `make test` and `make flow-ci`, and passed on a clean
-clone of `d6b6375` with an empty HOME in 12 min 52 s on 15 cores. Build results go
+clone of `fc689ce` with an empty HOME in 11 min 28 s on 15 cores. Build results go
 to `build/`, which can be a link to a cache folder.
 
 ## Tools
