@@ -56,7 +56,8 @@ module ulm_alloc #(
     D_DRAIN,
     D_ALLOC_WAIT,
     D_ALLOC_HOLD,
-    D_ALLOC_CLEAR
+    D_ALLOC_CLEAR,
+    D_CONFIG_WAIT
   } dispatch_state_t;
 
   // Left in its own encoding, because a re-encoded state register takes rst_n into the
@@ -95,6 +96,16 @@ module ulm_alloc #(
   end
 
   assign taken_pending = (taken & tag_pending) != '0;
+
+  // Cache entries at or above the limit that still wait for a fill
+  logic [TAG_ENTRIES-1:0] above_limit;
+  logic                   above_pending;
+
+  for (genvar entry = 0; entry < TAG_ENTRIES; entry++) begin : g_above_limit
+    assign above_limit[entry] = 7'(entry) >= limit;
+  end
+
+  assign above_pending = (above_limit & tag_pending) != '0;
 
   // Next states are kept as nets, so synthesis applies rst_n after them and cannot fold it
   // into their logic. rst_n arrives 470 ps into the cycle and must pass only the reset gate.
@@ -161,11 +172,9 @@ module ulm_alloc #(
               respond_status = STATUS_NOT_FOUND;
             end
           end
+          // Completed from D_CONFIG_WAIT
           KIND_CONFIGURE: begin
-            respond = 1'b1;
-            if (packet_limit == 7'd0 || {25'd0, packet_limit} > TAG_ENTRIES) begin
-              respond_status = STATUS_LIMITED;
-            end
+            respond = 1'b0;
           end
           KIND_INVALIDATE: begin
             respond = 1'b1;
@@ -187,6 +196,12 @@ module ulm_alloc #(
       end
       D_ALLOC_CLEAR: begin
         respond = clear_left == 8'd0 && hold_left == 2'd0;
+      end
+      D_CONFIG_WAIT: begin
+        respond = hold_left == 2'd0 && !above_pending;
+        if (packet_limit == 7'd0 || {25'd0, packet_limit} > TAG_ENTRIES) begin
+          respond_status = STATUS_LIMITED;
+        end
       end
       default: begin
         respond = 1'b0;
@@ -260,6 +275,8 @@ module ulm_alloc #(
             end
           end
           KIND_CONFIGURE: begin
+            state_next = D_CONFIG_WAIT;
+            hold_left_next = 2'd2;
             if (packet_limit == 7'd0) begin
               limit_next = 7'd1;
             end else if ({25'd0, packet_limit} > TAG_ENTRIES) begin
@@ -310,6 +327,16 @@ module ulm_alloc #(
         end else if (clear_grant) begin
           clear_left_next = clear_left - 8'd1;
           clear_row_next = clear_row + 7'd1;
+        end
+      end
+      // A miss in the second cycle after the decode can still take a victim from the old
+      // active set, and it shows as pending a cycle later. The completion waits out both
+      // cycles, then for every entry above the new limit to get its fill.
+      D_CONFIG_WAIT: begin
+        if (hold_left != 2'd0) begin
+          hold_left_next = hold_left - 2'd1;
+        end else if (!above_pending) begin
+          state_next = D_IDLE;
         end
       end
       default: begin

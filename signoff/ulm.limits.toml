@@ -5,19 +5,15 @@ kit = "asap7"
 # planned size is about 50,000 cells; this is the ceiling at twice that
 cells = 100000
 
+# static IR drop per rail; each bank counts with its own Liberty power on
+# the workload (about 6.2 mW), above the 1.8 mW a macro that the
+# requirements take, so power.macro_mw adds nothing and is not set
 [limits]
 ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
-
-# The bank's Liberty carries its own power (about 6.2 mW a bank on the
-# workload), and the check adds macro_mw to it, so nothing is added here.
-# The drop is then judged at more than the 1.8 mW a macro that the
-# specification takes.
-[power]
-macro_mw.fakeregfile_128x64 = 0.0
 
 # core clock
 [[timing.clock]]
