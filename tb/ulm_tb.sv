@@ -291,6 +291,16 @@ module ulm_tb;
   bit link_watch = 0;
   link_sample_t link_trace[longint];
 
+  // Tag entries as the L2 link shows them, kept while a directed test watches
+  // them. An entry waits from its miss request until the fill credit after its
+  // last beat, because the block returns that credit only once the line is
+  // written.
+  bit entry_watch = 0;
+  bit entry_waiting[64];
+  longint entry_miss_cycle[64];
+  longint entry_fill_cycle[64];
+  bit [5:0] entry_landing[$];
+
   // fill beat and request credit driven in one cycle in place of the L2 model's
   longint stray_cycle = -1;
   bit [5:0] stray_entry;
@@ -577,6 +587,8 @@ module ulm_tb;
           if (entering_reset)
             requests_at_reset++;
         end
+        if (entry_watch)
+          watch_entries(taken);
       end
     end
     if (entering_reset)
@@ -3229,11 +3241,166 @@ module ulm_tb;
     test_end($sformatf("invalidate completed %0d cycles after acceptance at worst, bound 10", worst));
   endtask
 
+  function automatic void watch_entries(l2_event_t taken);
+    bit [5:0] entry;
+
+    if (l2_fill_credit === 1'b1 && entry_landing.size() > 0) begin
+      entry = entry_landing.pop_front();
+      entry_waiting[entry] = 0;
+      entry_fill_cycle[entry] = cycle;
+    end
+    if (l2_fill_valid === 1'b1 && l2_fill_beat == 2'd3)
+      entry_landing.push_back(l2_fill_entry);
+    if (taken.valid && taken.miss) begin
+      entry_waiting[taken.entry] = 1;
+      entry_miss_cycle[taken.entry] = cycle;
+    end
+  endfunction
+
+  function automatic void clear_entry_watch();
+    for (int e = 0; e < 64; e++) begin
+      entry_waiting[e] = 0;
+      entry_miss_cycle[e] = -1;
+      entry_fill_cycle[e] = -1;
+    end
+    entry_landing.delete();
+  endfunction
+
+  function automatic string entries_waiting(int low, longint origin);
+    string text = "";
+    for (int e = low; e < 64; e++)
+      if (entry_waiting[e])
+        text = {text, $sformatf(" %0d (miss in cycle %0d)", e, entry_miss_cycle[e] - origin)};
+    return text;
+  endfunction
+
+  // 16 lanes in one line, given by its line address
+  function automatic row_t lanes_of_line(bit [24:0] line);
+    row_t address;
+    for (int l = 0; l < LANES; l++)
+      address[32*l +: 32] = {line, 5'(2 * l + l % 2), 2'b00};
+    return address;
+  endfunction
+
+  // Entries 0 to filled - 1 hold lines from 0x0500_0000 on, then a load of
+  // the next line is accepted in cycle 0 and a configure of the given limit
+  // in cycle offset. L2 holds the load's fill for 40 cycles, so an entry at
+  // or above the limit that the miss takes is still pending when the
+  // configure would complete without waiting. Cycles in the messages count
+  // from the load's acceptance.
+  localparam bit [24:0] SHRINK_LINE = 25'h00a_0000;
+
+  task automatic configure_shrink_case(int filled, int limit, int offset, output int after_fill, output int after_accept);
+    longint origin;
+    longint accepted;
+    longint landed;
+    int responses;
+    string waiting;
+
+    fresh_block();
+    l2.beat_gap_percent = 0;
+    l2.fill_delay_min = 1;
+    l2.fill_delay_max = 1;
+    clear_entry_watch();
+    entry_watch = 1;
+    after_fill = -1;
+    after_accept = -1;
+
+    // entries 0 to filled - 1, in round-robin order
+    for (int i = 0; i < filled; i++)
+      queue_lsu(OP_GLOBAL_LOAD, 0, 16'hffff, lanes_of_line(SHRINK_LINE + 25'(i)), '0);
+    wait_quiet();
+    for (int i = 0; i < filled; i++)
+      if (entry_miss_cycle[i] < 0 || entry_waiting[i])
+        fail($sformatf("entry %0d was not filled by the first %0d loads", i, filled));
+
+    // load and configure
+    l2.fill_delay_min = 40;
+    l2.fill_delay_max = 40;
+    origin = cycle + 4;
+    accepted = origin + offset;
+    queue_lsu(OP_GLOBAL_LOAD, 0, 16'hffff, lanes_of_line(SHRINK_LINE + 25'(filled)), '0, origin);
+    wait_cycle(accepted);
+    responses = disp_responses;
+    disp_q.push_back('{packet: {KIND_CONFIGURE, 53'd0, 7'(limit)}, unchecked: 0});
+    tick();
+    if (last_disp_accept != accepted)
+      fail($sformatf("configure accepted in cycle %0d, not %0d", last_disp_accept - origin, offset));
+    while (disp_responses == responses && cycle <= accepted + 200)
+      tick();
+    if (last_lsu_accept != origin)
+      fail($sformatf("load of line %0d accepted in cycle %0d, not 0", filled, last_lsu_accept - origin));
+
+    // completion against the entries at or above the limit
+    if (disp_responses == responses) begin
+      fail($sformatf("configure of limit %0d had not completed 200 cycles after acceptance", limit));
+    end else begin
+      waiting = entries_waiting(limit, origin);
+      landed = -1;
+      for (int e = limit; e < 64; e++)
+        if (entry_fill_cycle[e] >= accepted && entry_fill_cycle[e] > landed)
+          landed = entry_fill_cycle[e];
+      if (waiting != "") begin
+        fail($sformatf("configure of limit %0d completed in cycle %0d with entries at or above the limit still waiting for their fills:%s",
+                       limit, last_disp_done - origin, waiting));
+      end else if (landed >= 0) begin
+        after_fill = int'(last_disp_done - landed);
+        if (after_fill > 4)
+          fail($sformatf("configure of limit %0d completed %0d cycles after the last fill credit at or above the limit, bound 4",
+                         limit, after_fill));
+      end else begin
+        after_accept = int'(last_disp_done - accepted);
+        if (after_accept > 8)
+          fail($sformatf("configure of limit %0d with no fill awaited completed %0d cycles after acceptance, bound 8",
+                         limit, after_accept));
+      end
+    end
+
+    // The load gets its data through the usual response check.
+    wait_quiet();
+    for (int e = limit; e < 64; e++)
+      if (entry_miss_cycle[e] > last_disp_done)
+        fail($sformatf("miss in cycle %0d names entry %0d, after the configure of limit %0d had completed in cycle %0d",
+                       entry_miss_cycle[e] - origin, e, limit, last_disp_done - origin));
+    entry_watch = 0;
+  endtask
+
+  // A configure that lowers the limit completes only once every entry at or
+  // above the new limit is invalid, so a pending entry there holds it back.
+  // The second form leaves the round-robin pointer on an entry above the new
+  // limit, so that the load's miss can still take it.
+  task automatic configure_shrink_pending();
+    int after_fill;
+    int after_accept;
+    int worst_fill = -1;
+    int worst_accept = -1;
+
+    test_begin("configure_shrink_pending");
+    for (int form = 0; form < 2; form++)
+      for (int offset = -2; offset <= 8; offset++) begin
+        if (form == 0) begin
+          case_label = $sformatf("entries 0 to 5 filled, limit 2 in cycle %0d", offset);
+          configure_shrink_case(6, 2, offset, after_fill, after_accept);
+        end else begin
+          case_label = $sformatf("entries 0 to %0d filled, limit %0d in cycle %0d", tag_entries - 4, tag_entries - 6, offset);
+          configure_shrink_case(tag_entries - 3, tag_entries - 6, offset, after_fill, after_accept);
+        end
+        if (after_fill > worst_fill)
+          worst_fill = after_fill;
+        if (after_accept > worst_accept)
+          worst_accept = after_accept;
+      end
+    test_end($sformatf("cycles from the last fill credit at or above the limit to the completion at most %s (bound 4), from acceptance with no fill awaited at most %s (bound 8)",
+                       worst_fill < 0 ? "none" : $sformatf("%0d", worst_fill),
+                       worst_accept < 0 ? "none" : $sformatf("%0d", worst_accept)));
+  endtask
+
   task automatic test_model_cache();
-    max_cycles = 20000;
+    max_cycles = 40000;
     start_run();
     model_alloc_victim_race();
     model_invalidate_refill();
+    configure_shrink_pending();
   endtask
 
 
