@@ -494,11 +494,12 @@ bench passes with each of them, but that shows less than it seems.
   planned or active, so a copy that wins on priority can still take the
   allowance of a fill or LSU store that has started to starve. This is open.
 - A configure packet completes once every entry above the new limit is
-  invalid. The RTL completes it in the cycle after the new limit is set and
-  drops the entries in the two cycles after that, leaving pending entries
-  to drop-on-fill. An allocation still checks every entry whose row it
-  takes, so no fault has been shown, but the message model assumes the
-  waiting rule. This is open.
+  invalid. The allocator (``ulm_alloc``) writes the new limit in the cycle
+  after acceptance and waits two cycles, because a miss in the second of
+  them can still take a victim from the old active set and shows as pending
+  a cycle later. It then completes once no entry at or above the new limit
+  is pending, and the valid ones have been cleared by then. A directed case
+  in ``test=model_cache`` checks it.
 - New segments are cleared to zero before the allocation completes, and
   ``ren_in`` and ``wen_in`` are held low during scan shift. ``test=reset``
   runs a scan shift inside a reset, which shows only that the shift causes

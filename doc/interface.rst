@@ -146,7 +146,8 @@ port                     dir   width meaning
 ``scan_en`` must be low in functional operation. In the RTL, ``scan_in`` is
 not read and ``scan_out`` is zero. The chains are stitched in the layout.
 While ``scan_en`` is high the banks are neither read nor written, so a scan
-shift leaves the pool's contents unchanged.
+shift leaves the pool's contents unchanged. After a scan shift the block must
+be reset before functional use.
 
 Storage and address mapping
 ---------------------------
@@ -182,12 +183,13 @@ write accepted in one cycle are performed in that order: both reads see the
 register contents from before that cycle's write.
 
 A read accepted in cycle 0 returns on its ``oc_rdataN`` port in cycle 5 when
-nothing delays it, and never later than cycle 7 when it has no bank conflict
-with the other read of its cycle. Two reads of one cycle whose register rows
-are both even or both odd use the same eight banks. That is a bank conflict:
-the read on port 1 waits one cycle, and the whole register pipe stalls with
-it. Each port returns its responses in the order in which it accepted them,
-and a pair accepted together may return in different cycles. To keep the
+nothing delays it, and never later than cycle 7 unless it is the read on
+port 1 of a same-half pair. Two reads of one cycle whose register rows are
+both even or both odd form a same-half pair and use the same eight banks.
+This bank conflict makes the read on port 1 wait one cycle, and the whole
+register pipe stalls with it. The read on port 0 keeps the seven-cycle
+bound. Each port returns its responses in the order in which it accepted
+them, and a pair accepted together may return in different cycles. To keep the
 seven-cycle bound for later reads, ``ready`` can also be low while an
 accepted entry still has to wait for its own conflict.
 
@@ -214,8 +216,10 @@ Shared memory
 Active lanes whose words lie in different banks, or in the same bank and the
 same row, are served in one access. Each extra row needed in one bank costs
 one cycle, so a request whose lanes need at most ``k`` rows in any bank takes
-``k`` accesses. When two active lanes of a shared store write the same word,
-the higher-numbered lane's data is written.
+``k`` accesses. Whatever the collectors send, a shared request of ``k``
+accesses is answered within 33 + 29 (``k`` - 1) cycles of acceptance. When
+two active lanes of a shared store write the same word, the higher-numbered
+lane's data is written.
 
 Shared accesses of the LSU are performed in acceptance order. A shared load
 returns the latest shared store accepted before it. Register accesses and
@@ -251,8 +255,9 @@ Dispatcher packets
 ------------------
 
 ``disp_data[63:60]`` gives the packet kind. One packet is handled at a time.
-``disp_ready`` stays low from acceptance until the packet's completion has
-been sent on ``disp_resp``, which is at least one cycle after acceptance.
+``disp_ready`` is low from the cycle after acceptance through the cycle in
+which the packet's completion is sent on ``disp_resp``, and high again in
+the next cycle.
 
 ========= =========== ========================================================
 kind      name        fields
@@ -265,14 +270,15 @@ kind      name        fields
 ========= =========== ========================================================
 
 Other bits are ignored. ``disp_resp`` holds the packet kind in ``[15:12]``,
-a status in ``[11:8]`` and the slot in ``[2:0]`` (zero for configure and
-invalidate).
+a status in ``[11:8]`` and in ``[2:0]`` the slot for allocate and release,
+or zero for every other kind.
 
 ====== ============ ===========================================================
 status name         when
 ====== ============ ===========================================================
 0      done         the packet has taken effect
-1      busy         allocate to a slot that is allocated
+1      busy         allocate to a slot that is allocated, whether or not the
+                    rows would fit
 2      no space     allocate whose rows do not fit beside one cache row
 3      not found    release of a free slot
 4      bad kind     any other kind, no effect
@@ -286,23 +292,30 @@ compaction in progress to end, and for a pending fill on a cache row that
 it takes. The cache gives up its lowest rows as needed, but never row 127,
 so segments end at row 126. If the two segments do not fit, the packet
 returns ``no space`` and changes nothing. A segment of zero rows is allowed.
-After ``done``, accesses to the slot are accepted and every register row and
-shared word of it reads zero until written.
+Accesses to the slot accepted before the cycle in which ``done`` is sent are
+out of range. Those accepted in that cycle or later are served as for an
+allocated slot, and every register row and shared word of it reads zero
+until written.
 
-Release frees the slot. Accesses to the slot accepted before the release
-packet complete normally, and later ones are out of range. The rows are
+Release frees the slot. Accesses to the slot accepted up to the release's
+cycle complete normally, and later ones are out of range. The completion
+waits until every access accepted up to that cycle, of any slot, has been
+granted its banks, so it can wait for a global load's fill. The rows are
 returned to the free space by compaction, which moves the segments above
 them downwards while their workgroups keep running. The dispatcher sees no
 compaction, except that an allocate may wait for it.
 
-Configure sets the largest number of cache lines. Lines above the new limit
-are dropped once any fill pending on them has landed.
+Configure sets the largest number of cache lines and drops the lines above
+the new limit. The completion is sent once no line above the new limit is
+valid or pending. That is five cycles after acceptance at the earliest, and
+later while a fill above the limit is outstanding.
 
 Invalidate drops every cached line. A line whose fill is still pending is
 marked so that its fill is accepted but leaves the line invalid; a load
-waiting on it misses again and fetches the line afresh. The completion is
-sent in the cycle after the lines are cleared. A fill that finishes on the
-edge of the clear is cleared with the others.
+waiting on it misses again and fetches the line afresh. The lines are
+cleared in the cycle after acceptance, so the completion comes two cycles
+after acceptance. A fill that finishes on the edge of the clear is cleared
+with the others.
 
 L2 requests and fills
 ---------------------
@@ -320,9 +333,12 @@ store             [63:62]  ``10``
 
 Other bits are zero. A fill brings the four beats of one line, beats 0 to 3
 in that order, each beat on its own cycle with any gap, and the beats of two
-lines are never interleaved. The block writes each beat into the line's row
-and pulses ``l2_fill_credit`` for one cycle once the line is written, which
-gives that fill buffer entry back to L2.
+lines are never interleaved. Byte ``32*beat+i`` of the line is in bits
+``8i+7`` to ``8i`` of ``l2_fill_data``, so each 32-bit word lies as on the
+lane buses. The data of a store request is the lane's word unchanged. The
+block writes each beat into the line's row and pulses ``l2_fill_credit`` for
+one cycle once the line is written, which gives that fill buffer entry back
+to L2.
 
 L2 link
 -------

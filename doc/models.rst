@@ -298,7 +298,7 @@ rule restored                  what the model finds                             
 ``L2_DROPS_MISSES``            with the link as it was before R6, L2 still       fill credits balance
                                holds its fill credit after a block reset, and
                                the block grants another
-``FILL_CREDITS_AFTER_LINK_UP`` the fill credit is pulsed while the link is      fill credits balance
+``FILL_CREDITS_AFTER_LINK_UP`` the fill credit is pulsed while the link is       fill credits balance
                                still low, L2 ignores it, and the first miss
                                hangs
 ``STORES_TO_L2``               a global store to a line that misses stays in     load does not return the latest store

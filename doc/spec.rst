@@ -185,8 +185,8 @@ Each attempt uses the current base and moved count of a segment that is
 being compacted, so no redirect is needed (see `Compaction copy`_). The
 limit check can stay in P1 because a segment's size never changes while
 its slot is allocated. Compaction moves segments but does not resize them.
-A release waits until the slot's accesses have been granted (see
-`Release`_).
+A release waits until every access accepted up to its cycle, of any slot,
+has been granted (see `Release`_).
 
 Why seven cycles hold
 ^^^^^^^^^^^^^^^^^^^^^
@@ -454,9 +454,10 @@ fetches the line afresh.
 Misses and fills
 ^^^^^^^^^^^^^^^^
 
-On a miss, the victim is the next entry in round-robin order among the active
-entries that are not pending. If all active entries are pending, the miss
-waits. The block sends a miss request that names the entry and the line
+On a miss, the victim is the first active entry above the previous victim
+that is not pending, or the lowest such entry when none lies above it. The
+first victim after reset is entry 0. If all active entries are pending, the
+miss waits. The block sends a miss request that names the entry and the line
 address, using one request credit, and the entry becomes pending. The load
 waits at the head of the LSU sequencer until its fill has been written, then
 looks the line up again. Because the lanes of each line retire as soon as
@@ -472,10 +473,9 @@ beat's write grant, and the credit pulse comes in the cycle after that, two
 cycles after the grant.
 
 One line is enough because the LSU sequencer waits at its head for the fill
-of each miss, so a second miss is sent only after an invalidate or a shrink
-has left a fill with drop-on-fill in flight. Its fill then waits in L2 for
-the credit that the first fill returns. A second line held 1,024 flops that
-no other case used.
+of each miss, so at most one miss is outstanding, and a load whose entry got
+drop-on-fill waits for that fill before it misses again. A second line would
+add 1,024 flops that are never used.
 
 Stores
 ^^^^^^
