@@ -310,8 +310,10 @@ Bench tests
 
 Each counterexample is a directed test of the testbench. The three
 pipeline tests run in ``test=model_pipeline`` and the two cache tests in
-``test=model_cache``. Each test prints one line with its name and ``PASS``
-or ``FAIL``, and a failure names the first failing case with its cycle and
+``test=model_cache``, which also runs the directed case
+``configure_shrink_pending`` for the configure rule under `Decisions`_.
+Each test prints one line with its name and ``PASS`` or ``FAIL``, and a
+failure names the first failing case with its cycle and
 values. The pipeline tests use one layout: after reset, slot 0 gets one
 register row and no shared rows, and slot 1 gets one register row
 (registers r0 and r1) and one shared row. Cycle 0 is the cycle in which the
