@@ -310,8 +310,9 @@ Bench tests
 
 Each counterexample is a directed test of the testbench. The three
 pipeline tests run in ``test=model_pipeline`` and the two cache tests in
-``test=model_cache``, which also runs the directed case
-``configure_shrink_pending`` for the configure rule under `Decisions`_.
+``test=model_cache``, which also runs the directed cases
+``configure_shrink_pending`` and ``configure_shrink_sweep`` for the
+configure rule under `Decisions`_.
 Each test prints one line with its name and ``PASS`` or ``FAIL``, and a
 failure names the first failing case with its cycle and
 values. The pipeline tests use one layout: after reset, slot 0 gets one

@@ -3282,54 +3282,21 @@ module ulm_tb;
     return address;
   endfunction
 
-  // Entries 0 to filled - 1 hold lines from 0x0500_0000 on, then a load of
-  // the next line is accepted in cycle 0 and a configure of the given limit
-  // in cycle offset. L2 holds the load's fill for 40 cycles, so an entry at
-  // or above the limit that the miss takes is still pending when the
-  // configure would complete without waiting. Cycles in the messages count
-  // from the load's acceptance.
+  // lines of the shrink cases, from 0x0500_0000 on
   localparam bit [24:0] SHRINK_LINE = 25'h00a_0000;
 
-  task automatic configure_shrink_case(int filled, int limit, int offset, output int after_fill, output int after_accept);
-    longint origin;
-    longint accepted;
+  // Completion of a configure accepted in cycle accepted, judged against the
+  // entries at or above its limit, then the misses sent after it once the
+  // block is quiet. Cycles in the messages count from origin.
+  task automatic configure_shrink_check(int limit, longint origin, longint accepted, int responses,
+                                        output int after_fill, output int after_accept);
     longint landed;
-    int responses;
     string waiting;
 
-    fresh_block();
-    l2.beat_gap_percent = 0;
-    l2.fill_delay_min = 1;
-    l2.fill_delay_max = 1;
-    clear_entry_watch();
-    entry_watch = 1;
     after_fill = -1;
     after_accept = -1;
-
-    // entries 0 to filled - 1, in round-robin order
-    for (int i = 0; i < filled; i++)
-      queue_lsu(OP_GLOBAL_LOAD, 0, 16'hffff, lanes_of_line(SHRINK_LINE + 25'(i)), '0);
-    wait_quiet();
-    for (int i = 0; i < filled; i++)
-      if (entry_miss_cycle[i] < 0 || entry_waiting[i])
-        fail($sformatf("entry %0d was not filled by the first %0d loads", i, filled));
-
-    // load and configure
-    l2.fill_delay_min = 40;
-    l2.fill_delay_max = 40;
-    origin = cycle + 4;
-    accepted = origin + offset;
-    queue_lsu(OP_GLOBAL_LOAD, 0, 16'hffff, lanes_of_line(SHRINK_LINE + 25'(filled)), '0, origin);
-    wait_cycle(accepted);
-    responses = disp_responses;
-    disp_q.push_back('{packet: {KIND_CONFIGURE, 53'd0, 7'(limit)}, unchecked: 0});
-    tick();
-    if (last_disp_accept != accepted)
-      fail($sformatf("configure accepted in cycle %0d, not %0d", last_disp_accept - origin, offset));
     while (disp_responses == responses && cycle <= accepted + 200)
       tick();
-    if (last_lsu_accept != origin)
-      fail($sformatf("load of line %0d accepted in cycle %0d, not 0", filled, last_lsu_accept - origin));
 
     // completion against the entries at or above the limit
     if (disp_responses == responses) begin
@@ -3362,6 +3329,49 @@ module ulm_tb;
       if (entry_miss_cycle[e] > last_disp_done)
         fail($sformatf("miss in cycle %0d names entry %0d, after the configure of limit %0d had completed in cycle %0d",
                        entry_miss_cycle[e] - origin, e, limit, last_disp_done - origin));
+  endtask
+
+  // Entries 0 to filled - 1 hold lines from 0x0500_0000 on, then a load of
+  // the next line is accepted in cycle 0 and a configure of the given limit
+  // in cycle offset. L2 holds the load's fill for 40 cycles, so an entry at
+  // or above the limit that the miss takes is still pending when the
+  // configure would complete without waiting. Cycles in the messages count
+  // from the load's acceptance.
+  task automatic configure_shrink_case(int filled, int limit, int offset, output int after_fill, output int after_accept);
+    longint origin;
+    longint accepted;
+    int responses;
+
+    fresh_block();
+    l2.beat_gap_percent = 0;
+    l2.fill_delay_min = 1;
+    l2.fill_delay_max = 1;
+    clear_entry_watch();
+    entry_watch = 1;
+
+    // entries 0 to filled - 1, in round-robin order
+    for (int i = 0; i < filled; i++)
+      queue_lsu(OP_GLOBAL_LOAD, 0, 16'hffff, lanes_of_line(SHRINK_LINE + 25'(i)), '0);
+    wait_quiet();
+    for (int i = 0; i < filled; i++)
+      if (entry_miss_cycle[i] < 0 || entry_waiting[i])
+        fail($sformatf("entry %0d was not filled by the first %0d loads", i, filled));
+
+    // load and configure
+    l2.fill_delay_min = 40;
+    l2.fill_delay_max = 40;
+    origin = cycle + 4;
+    accepted = origin + offset;
+    queue_lsu(OP_GLOBAL_LOAD, 0, 16'hffff, lanes_of_line(SHRINK_LINE + 25'(filled)), '0, origin);
+    wait_cycle(accepted);
+    responses = disp_responses;
+    disp_q.push_back('{packet: {KIND_CONFIGURE, 53'd0, 7'(limit)}, unchecked: 0});
+    tick();
+    if (last_disp_accept != accepted)
+      fail($sformatf("configure accepted in cycle %0d, not %0d", last_disp_accept - origin, offset));
+    configure_shrink_check(limit, origin, accepted, responses, after_fill, after_accept);
+    if (last_lsu_accept != origin)
+      fail($sformatf("load of line %0d accepted in cycle %0d, not 0", filled, last_lsu_accept - origin));
     entry_watch = 0;
   endtask
 
@@ -3395,12 +3405,131 @@ module ulm_tb;
                        worst_accept < 0 ? "none" : $sformatf("%0d", worst_accept)));
   endtask
 
+  // Sweep of the completion rule around the pending entry. The load of each
+  // case misses into entry k with its fill held for 40 cycles, and the
+  // configure of limit L is accepted in the cycle after that miss is seen on
+  // l2_req. The cache stays warm between cases: the limit goes back to
+  // TAG_ENTRIES, and loads of new lines step the round-robin victim on to
+  // entry k - 1 before the next case.
+  int sweep_line;
+  int sweep_victim;
+  int sweep_cases;
+  int sweep_worst_fill;
+  int sweep_worst_accept;
+
+  function automatic void queue_sweep_load();
+    queue_lsu(OP_GLOBAL_LOAD, 0, 16'hffff, lanes_of_line(SHRINK_LINE + 25'(sweep_line)), '0);
+    sweep_line++;
+  endfunction
+
+  task automatic walk_victim(int entry);
+    int loads;
+
+    loads = (entry - sweep_victim + tag_entries) % tag_entries;
+    for (int i = 0; i < loads; i++)
+      queue_sweep_load();
+    wait_quiet();
+    if (loads > 0)
+      sweep_victim = last_miss_entry;
+    if (sweep_victim != entry)
+      fail($sformatf("%0d loads of new lines left the last miss on entry %0d, not %0d", loads, sweep_victim, entry));
+  endtask
+
+  task automatic configure_sweep_case(int entry, int limit);
+    longint origin;
+    longint accepted;
+    int misses;
+    int responses;
+    int after_fill;
+    int after_accept;
+
+    case_label = $sformatf("entry %0d pending, limit %0d", entry, limit);
+    walk_victim(entry - 1);
+    clear_entry_watch();
+
+    // miss into the entry
+    l2.fill_delay_min = 40;
+    l2.fill_delay_max = 40;
+    misses = l2.miss_count;
+    queue_sweep_load();
+    wait_miss(misses, "load into the pending entry");
+    origin = last_lsu_accept;
+    if (last_miss_entry != entry)
+      fail($sformatf("load missed into entry %0d, not %0d", last_miss_entry, entry));
+
+    // A limit at or below the entry drops it, and the load then misses again.
+    // Only the first fill is awaited, so the second one is not held.
+    l2.fill_delay_min = 1;
+    l2.fill_delay_max = 1;
+
+    // configure
+    accepted = cycle;
+    responses = disp_responses;
+    disp_q.push_back('{packet: {KIND_CONFIGURE, 53'd0, 7'(limit)}, unchecked: 0});
+    tick();
+    if (last_disp_accept != accepted)
+      fail($sformatf("configure accepted in cycle %0d, not %0d", last_disp_accept - origin, accepted - origin));
+    configure_shrink_check(limit, origin, accepted, responses, after_fill, after_accept);
+    sweep_victim = last_miss_entry;
+
+    // figures
+    sweep_cases++;
+    if (after_fill > sweep_worst_fill)
+      sweep_worst_fill = after_fill;
+    if (after_accept > sweep_worst_accept)
+      sweep_worst_accept = after_accept;
+
+    // full limit for the next walk
+    if (limit < tag_entries)
+      configure(tag_entries);
+  endtask
+
+  // Each entry k from 1 pending against each limit from k - 3 to k + 4. A
+  // limit at or below k drops the pending entry, and the load's second miss
+  // restarts the round robin from entry 0, so those cases walk up from there
+  // one after another. A limit above k leaves the victim on k, so one pass
+  // for each distance above k runs the rest with hardly any walking.
+  task automatic configure_shrink_sweep();
+    test_begin("configure_shrink_sweep");
+
+    // watchdog for the walks and cases
+    max_cycles = cycle + 8 * tag_entries * (12 * tag_entries + 120);
+
+    fresh_block();
+    l2.beat_gap_percent = 0;
+    l2.fill_delay_min = 1;
+    l2.fill_delay_max = 1;
+    sweep_line = 0;
+    sweep_victim = -1;
+    sweep_cases = 0;
+    sweep_worst_fill = -1;
+    sweep_worst_accept = -1;
+    entry_watch = 1;
+
+    // limits at or below the pending entry
+    for (int k = 1; k < tag_entries; k++)
+      for (int limit = k > 3 ? k - 3 : 1; limit <= k; limit++)
+        configure_sweep_case(k, limit);
+
+    // limits above it
+    for (int distance = 1; distance <= 4; distance++)
+      for (int k = 1; k + distance <= tag_entries; k++)
+        configure_sweep_case(k, k + distance);
+
+    entry_watch = 0;
+    test_end($sformatf("%0d cases, entries k = 1 to %0d pending against limits k - 3 to k + 4 within 1 to %0d; cycles from the last fill credit at or above the limit to the completion at most %s (bound 4), from acceptance with no fill awaited at most %s (bound 8)",
+                       sweep_cases, tag_entries - 1, tag_entries,
+                       sweep_worst_fill < 0 ? "none" : $sformatf("%0d", sweep_worst_fill),
+                       sweep_worst_accept < 0 ? "none" : $sformatf("%0d", sweep_worst_accept)));
+  endtask
+
   task automatic test_model_cache();
     max_cycles = 40000;
     start_run();
     model_alloc_victim_race();
     model_invalidate_refill();
     configure_shrink_pending();
+    configure_shrink_sweep();
   endtask
 
 
