@@ -32,6 +32,7 @@ seventh pass [8]      GDS, ECO       -77.0    -2,981   -0.3  0        0       90
 probe E [9]           global route   -78.7    -2,092   1.5   0        --      --     --
 eighth pass, 1st [10] GDS, ECO       -12.7    -38      -18.9 0        0       94,749 12,465.0
 eighth pass, 2nd [10] GDS, 2 ECOs    -8.8     -33      2.4   0        0       94,780 12,467.3
+ninth pass [11]       GDS, 2 ECOs    -13.7    -80      8.1   0        0       97,941 12,706.0
 ===================== ============== ======== ======== ===== ======== ======= ====== ===============
 
 [1] stopped after 23 congestion rounds at the platform's 25% layer
@@ -120,3 +121,10 @@ new margins (70ee9d3), then a second ECO round (84761c5). Timing and hold
 are the sign-off runs' as in [5], after the first and after the second
 ECO round. Global routing read +32.8 ps after its repair (``scan_en``
 held low) and the route -16.3 ps before the ECO.
+
+[11] the ninth pass (runs/ninth_pass.rst): the RTL of e667036 (a
+configure completes once no cache entry at or above the new limit is
+pending) with the flow of the eighth pass, laid out from synthesis, and
+the sign-off run at 56b1d3d. Timing and hold are the sign-off run's as in
+[5]. Global routing read +30.6 ps after its repair (``scan_en`` held low)
+and the route -37.2 ps before the ECO.
