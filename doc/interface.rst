@@ -217,9 +217,10 @@ Active lanes whose words lie in different banks, or in the same bank and the
 same row, are served in one access. Each extra row needed in one bank costs
 one cycle, so a request whose lanes need at most ``k`` rows in any bank takes
 ``k`` accesses. Whatever the collectors send, a shared request of ``k``
-accesses is answered within 33 + 29 (``k`` - 1) cycles of acceptance. When
-two active lanes of a shared store write the same word, the higher-numbered
-lane's data is written.
+accesses is answered within 61 + 29 (``k`` - 1) cycles of acceptance,
+because its first access can wait for the previous request's last access.
+When two active lanes of a shared store write the same word, the
+higher-numbered lane's data is written.
 
 Shared accesses of the LSU are performed in acceptance order. A shared load
 returns the latest shared store accepted before it. Register accesses and
