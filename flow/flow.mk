@@ -47,7 +47,7 @@ flow_stage_command = @mkdir -p $(FLOW_KEYS); \
     ( $(4) ) && echo $$key > $(FLOW_KEYS)/$(1).key; \
   fi
 
-.PHONY: synth floorplan gpl place cts grt route eco eco2 final clock-report hold-report flow-ci flow-checks floorplan-check floorplan-check-fails flow-report route-picture grt-probe
+.PHONY: synth floorplan gpl place cts grt route eco eco2 vt final clock-report hold-report flow-ci flow-checks floorplan-check floorplan-check-fails flow-report route-picture grt-probe
 
 synth:
 	$(call flow_stage,synth,none,$(FLOW_SYNTH_INPUTS),clean_synth do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
@@ -98,8 +98,25 @@ eco: route $(FLOW_OBJECTS)/vars.tcl
 eco2: eco $(FLOW_OBJECTS)/vars.tcl
 	$(call flow_stage_command,eco2,eco,$(FLOW_ECO2_INPUTS),$(call eco_round,$(FLOW_RESULTS)/5_5_eco1.odb,$(ECO_REPORTS)/eco_route_drc.rpt,$(ECO2_REPORTS),2) && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_eco2.odb,$(FLOW_RESULTS)/5_5_eco2.odb,$(ULM_ECO_SKIP))
 
-final: eco2
-	$(call flow_stage,final,eco2,$(FLOW_ROUTE_INPUTS),do-finish do-gds,$(FLOW_RESULTS)/6_final.gds)
+# The threshold-voltage ECO reads the second round's result, writes
+# 5_route.odb for the final stage and keeps it as 5_5_vt.odb. A second
+# session times that result on its own and fails if setup at the slow
+# corner is below zero or hold fell below the guard.
+VT_REPORTS := $(FLOW_WORK)/vt
+include $(FLOW_ROOT)/flow/vt.mk
+FLOW_VT_INPUTS := flow/vt.mk flow/vt_swap.tcl flow/setup.tcl constraints/ulm_func.sdc
+
+vt_session = mkdir -p $(2) && env ULM_VT_REPORTS=$(2) ULM_VT_INPUT=$(1) $(3) \
+  ULM_FLOW_SDC=$(FLOW_ROOT)/constraints/ulm_func.sdc RESULTS_DIR=$(FLOW_RESULTS) \
+  $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/vt_swap.tcl > $(2)/vt.log 2>&1 && grep '^vt' $(2)/vt.log
+
+vt: eco2 $(FLOW_OBJECTS)/vars.tcl
+	$(call flow_stage_command,vt,eco2,$(FLOW_VT_INPUTS),$(call vt_session,$(FLOW_RESULTS)/5_5_eco2.odb,$(VT_REPORTS)) \
+	  && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_vt.odb \
+	  && $(call vt_session,$(FLOW_RESULTS)/5_5_vt.odb,$(VT_REPORTS)/check,ULM_VT_ROUNDS=0),$(FLOW_RESULTS)/5_5_vt.odb)
+
+final: vt
+	$(call flow_stage,final,vt,$(FLOW_ROUTE_INPUTS),do-finish do-gds,$(FLOW_RESULTS)/6_final.gds)
 
 # clock arrivals at every flop and bank clock pin, by mode and corner, on the
 # routed database with its extracted parasitics (an empty SPEF estimates them)
