@@ -27,7 +27,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(ULM_VT_REPORTS)
 file mkdir $reports
 set input $::env(ULM_VT_INPUT)
-foreach name {ULM_VT_SETUP_MARGIN ULM_VT_HOLD_GUARD ULM_VT_ROUNDS ULM_VT_PATHS} {
+foreach name {ULM_VT_SETUP_MARGIN ULM_VT_HOLD_GUARD ULM_VT_ROUNDS ULM_VT_PATHS ULM_VT_SPEF} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "vt: $name is not set"
   }
@@ -45,19 +45,31 @@ foreach corner {slow fast} {
   }
 }
 read_db $input
+
+# each routed net's wire as it was read: its number of entries and its length
+proc wire_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set signatures [$net getName] [list [$wire count] [$wire length]]
+    }
+  }
+  return $signatures
+}
+set wires_before [wire_signatures]
+
 source $::env(ULM_ROOT)/flow/setup.tcl
 set ::clock_tree_built 1
 source $::env(ULM_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Parasitics extracted from the route, the same for both corners as in the
-# ECO rounds (flow/eco.tcl). No wire changes in this stage, so they hold
-# for the result too.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $reports/vt.spef
-read_spef -corner slow $reports/vt.spef
-read_spef -corner fast $reports/vt.spef
+# Parasitics extracted from the route (flow/vt_extract.tcl, in a session
+# that writes no database), the same for both corners as in the ECO
+# rounds (flow/eco.tcl). No wire changes in this stage, so they hold for
+# the result too.
+read_spef -corner slow $::env(ULM_VT_SPEF)
+read_spef -corner fast $::env(ULM_VT_SPEF)
 
 set block [ord::get_db_block]
 
@@ -290,7 +302,19 @@ if {$rounds == 0} {
 }
 
 # Only masters changed: the route, fill and supply connections are the
-# ECO rounds'. The check below fails if a swap changed a cell's outline.
+# ECO rounds'. The checks below fail if a swap changed a cell's outline, or
+# if any net's wire differs from the one read.
 check_placement
+set wires_after [wire_signatures]
+set changed_wires 0
+dict for {name signature} $wires_before {
+  if {![dict exists $wires_after $name] || [dict get $wires_after $name] ne $signature} {
+    incr changed_wires
+  }
+}
+if {$changed_wires > 0 || [dict size $wires_after] != [dict size $wires_before]} {
+  error "vt: the wires of $changed_wires nets changed ([dict size $wires_before] routed nets read, [dict size $wires_after] now)"
+}
+puts "vt: the wires of all [dict size $wires_before] routed nets are as read"
 write_db $results/5_route.odb
 write_sdc -no_timestamp $results/5_route.sdc
