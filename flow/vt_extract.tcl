@@ -13,6 +13,11 @@ foreach name {ULM_VT_INPUT ULM_VT_SPEF} {
     error "vt extract: $name is not set"
   }
 }
+# Liberty gives the units for the layers' resistance that setup.tcl sets,
+# as in the swap session.
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
 read_db $::env(ULM_VT_INPUT)
 source $::env(ULM_ROOT)/flow/setup.tcl
 define_process_corner -ext_model_index 0 X
