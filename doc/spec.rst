@@ -499,9 +499,11 @@ for ever once a load has refilled a line after the clear (finding F5 on the
 model page).
 
 The cache shrinks when an allocation needs rows or a configure packet lowers
-the limit. The entries that are no longer active are dropped. A valid entry
-becomes invalid at once, and a pending entry gets drop-on-fill. A configure
-packet completes once all entries above the new limit are invalid. The cache
+the limit. The entries that are no longer active are dropped. The active set
+is registered, so an entry stops hitting one cycle after the limit or the
+top of the segments changes; a cycle later a valid entry becomes invalid
+and a pending entry gets drop-on-fill. A configure packet completes once
+no entry at or above the new limit is valid or waits for its fill. The cache
 grows, with the new entries invalid, when compaction lowers the top of the
 segments or a configure packet raises the limit. The message model on the
 model page checks the entry states against the L2 link, including an
