@@ -100,9 +100,10 @@ eco2: eco $(FLOW_OBJECTS)/vars.tcl
 
 # The threshold-voltage ECO reads the second round's result, writes
 # 5_route.odb for the final stage and keeps it as 5_5_vt.odb. Each
-# extraction runs in a session of its own (flow/vt_extract.tcl). A last
-# session times the result with parasitics extracted from it and fails if
-# setup at the slow corner is below zero or hold fell below the guard.
+# extraction runs in a session of its own (flow/vt_extract.tcl), and each
+# session times one corner. Two last sessions time the result with
+# parasitics extracted from it, at the slow and at the fast corner, and
+# fail on setup or hold below zero.
 VT_REPORTS := $(FLOW_WORK)/vt
 include $(FLOW_ROOT)/flow/vt.mk
 FLOW_VT_INPUTS := flow/vt.mk flow/vt_swap.tcl flow/vt_extract.tcl flow/setup.tcl constraints/ulm_func.sdc
@@ -110,18 +111,19 @@ FLOW_VT_INPUTS := flow/vt.mk flow/vt_swap.tcl flow/vt_extract.tcl flow/setup.tcl
 # $(1) database, $(2) SPEF to write, $(3) log
 vt_extract = env ULM_VT_INPUT=$(1) ULM_VT_SPEF=$(2) $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/vt_extract.tcl > $(3) 2>&1 \
   && grep '^vt' $(3)
-# $(1) database, $(2) its SPEF, $(3) reports folder, $(4) more settings
-vt_session = env ULM_VT_REPORTS=$(3) ULM_VT_INPUT=$(1) ULM_VT_SPEF=$(2) $(4) \
+# $(1) database, $(2) its SPEF, $(3) reports folder, $(4) corner, $(5) more settings
+vt_session = mkdir -p $(3) && env ULM_VT_REPORTS=$(3) ULM_VT_INPUT=$(1) ULM_VT_SPEF=$(2) ULM_VT_CORNER=$(4) $(5) \
   ULM_FLOW_SDC=$(FLOW_ROOT)/constraints/ulm_func.sdc RESULTS_DIR=$(FLOW_RESULTS) \
   $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/vt_swap.tcl > $(3)/vt.log 2>&1 && grep '^vt' $(3)/vt.log
 
 vt: eco2 $(FLOW_OBJECTS)/vars.tcl
-	$(call flow_stage_command,vt,eco2,$(FLOW_VT_INPUTS),mkdir -p $(VT_REPORTS)/check \
+	$(call flow_stage_command,vt,eco2,$(FLOW_VT_INPUTS),mkdir -p $(VT_REPORTS) \
 	  && $(call vt_extract,$(FLOW_RESULTS)/5_5_eco2.odb,$(VT_REPORTS)/input.spef,$(VT_REPORTS)/extract.log) \
-	  && $(call vt_session,$(FLOW_RESULTS)/5_5_eco2.odb,$(VT_REPORTS)/input.spef,$(VT_REPORTS)) \
+	  && $(call vt_session,$(FLOW_RESULTS)/5_5_eco2.odb,$(VT_REPORTS)/input.spef,$(VT_REPORTS),slow) \
 	  && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_vt.odb \
-	  && $(call vt_extract,$(FLOW_RESULTS)/5_5_vt.odb,$(VT_REPORTS)/check/result.spef,$(VT_REPORTS)/check/extract.log) \
-	  && $(call vt_session,$(FLOW_RESULTS)/5_5_vt.odb,$(VT_REPORTS)/check/result.spef,$(VT_REPORTS)/check,ULM_VT_ROUNDS=0),$(FLOW_RESULTS)/5_5_vt.odb)
+	  && $(call vt_extract,$(FLOW_RESULTS)/5_5_vt.odb,$(VT_REPORTS)/result.spef,$(VT_REPORTS)/extract_result.log) \
+	  && $(call vt_session,$(FLOW_RESULTS)/5_5_vt.odb,$(VT_REPORTS)/result.spef,$(VT_REPORTS)/check_slow,slow,ULM_VT_ROUNDS=0) \
+	  && $(call vt_session,$(FLOW_RESULTS)/5_5_vt.odb,$(VT_REPORTS)/result.spef,$(VT_REPORTS)/check_fast,fast,ULM_VT_ROUNDS=0),$(FLOW_RESULTS)/5_5_vt.odb)
 
 final: vt
 	$(call flow_stage,final,vt,$(FLOW_ROUTE_INPUTS),do-finish do-gds,$(FLOW_RESULTS)/6_final.gds)

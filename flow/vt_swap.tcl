@@ -8,26 +8,33 @@
 # that routes again moved the line pick by tens of picoseconds
 # (runs/ninth_pass.rst), which this stage avoids.
 #
-# A cell is swapped only where its pins keep at least the hold guard of
-# hold slack, since the faster flavor shortens the early paths through it
-# too. Registers are swapped only once no combinational candidate is left
+# Each session loads one corner (ULM_VT_CORNER), as sign-off times one
+# corner at a time, and reads the parasitics before the SDC, as sign-off
+# does: the SDC's port budgets count from the register nearest the mean
+# clock arrival, measured when the SDC is read. With the SDC read first,
+# that arrival came without wires, and lsu_req_valid to a clock gate's
+# enable read 10.7 ps better than at sign-off.
+# The swap session times the slow corner. A cell is swapped only where its
+# pins keep at least the hold guard of hold slack at that corner, since the
+# faster flavor shortens the early paths through it too. Registers are swapped only once no combinational candidate is left
 # (the second tier): a faster clock-to-output shortens every early path
 # from the register, scan paths included, and the guard then looks at its
 # data input and its outputs. Clock network cells, macros, fill, tap and
 # tie cells are never swapped.
 #
-# The script fails when setup at the slow corner is still below zero after
-# the last round, or when hold is below both the hold guard and its own
-# value before the script. With ULM_VT_ROUNDS at 0 it swaps nothing and
-# writes nothing: it times the database in a session of its own and fails
-# as above, which the stage uses to check its result.
+# The swap session fails when setup is still below zero after the last
+# round, or when hold is below both the hold guard and its own value before
+# the session. With ULM_VT_ROUNDS at 0 the script swaps nothing and writes
+# nothing: it times the database at its corner and fails if setup or hold
+# is below zero there, which the stage uses to check its result at the slow
+# and at the fast corner, each in a session of its own.
 
 source $::env(ULM_VARS)
 set results $::env(RESULTS_DIR)
 set reports $::env(ULM_VT_REPORTS)
 file mkdir $reports
 set input $::env(ULM_VT_INPUT)
-foreach name {ULM_VT_SETUP_MARGIN ULM_VT_HOLD_GUARD ULM_VT_ROUNDS ULM_VT_PATHS ULM_VT_SPEF} {
+foreach name {ULM_VT_SETUP_MARGIN ULM_VT_HOLD_GUARD ULM_VT_ROUNDS ULM_VT_PATHS ULM_VT_SPEF ULM_VT_CORNER} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "vt: $name is not set"
   }
@@ -36,13 +43,17 @@ set setup_margin $::env(ULM_VT_SETUP_MARGIN)
 set hold_guard $::env(ULM_VT_HOLD_GUARD)
 set rounds $::env(ULM_VT_ROUNDS)
 set path_count $::env(ULM_VT_PATHS)
-puts "vt: [file tail $input], setup margin $setup_margin ps, hold guard $hold_guard ps, at most $rounds rounds of $path_count paths"
+set corner $::env(ULM_VT_CORNER)
+if {$corner ni {slow fast}} {
+  error "vt: no corner $corner"
+}
+if {$rounds > 0 && $corner ne "slow"} {
+  error "vt: swaps are chosen at the slow corner, not at $corner"
+}
+puts "vt: [file tail $input] at the $corner corner, setup margin $setup_margin ps, hold guard $hold_guard ps, at most $rounds rounds of $path_count paths"
 
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $library
-  }
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
 }
 read_db $input
 
@@ -60,16 +71,16 @@ proc wire_signatures {} {
 set wires_before [wire_signatures]
 
 source $::env(ULM_ROOT)/flow/setup.tcl
+
+# Parasitics extracted from the route (flow/vt_extract.tcl, in a session
+# that writes no database); the kit has one set of extraction rules for
+# both corners. No wire changes in the swap session, so they hold for its
+# result too. They are read before the SDC (see above).
+read_spef $::env(ULM_VT_SPEF)
+
 set ::clock_tree_built 1
 source $::env(ULM_FLOW_SDC)
 set_propagated_clock [all_clocks]
-
-# Parasitics extracted from the route (flow/vt_extract.tcl, in a session
-# that writes no database), the same for both corners as in the ECO
-# rounds (flow/eco.tcl). No wire changes in this stage, so they hold for
-# the result too.
-read_spef -corner slow $::env(ULM_VT_SPEF)
-read_spef -corner fast $::env(ULM_VT_SPEF)
 
 set block [ord::get_db_block]
 
@@ -92,16 +103,16 @@ proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
-# Setup figures at the slow corner from the path ends themselves: worst
+# Setup figures from the path ends themselves: worst
 # slack, endpoints below zero and their sum. worst_slack_cmd read -360.9 ps
 # after a round of swaps while the path ends gave -3.1 ps on one endpoint,
 # so it is not used once cells change.
 proc setup_figures {} {
-  set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1] 0]
+  set worst [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
   set wns [$worst slack]
   set count 0
   set tns 0.0
-  foreach pe [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+  foreach pe [find_timing_paths -path_delay max -group_path_count 100000 \
                 -endpoint_path_count 1 -slack_max 0] {
     incr count
     set tns [expr {$tns + [$pe slack]}]
@@ -109,7 +120,7 @@ proc setup_figures {} {
   return [list $wns $count $tns]
 }
 
-# worst hold slack at either corner
+# worst hold slack
 proc hold_figure {} {
   set worst [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
   return [$worst slack]
@@ -166,8 +177,8 @@ set hold_before [hold_figure]
 lassign [setup_figures] wns_before count_before tns_before
 lassign [slvt_share] slvt_before cells_before
 puts "vt before: setup [ps $wns_before] ps at $count_before endpoints, [ps $tns_before] ps in all; hold [ps $hold_before] ps; SLVT $slvt_before of $cells_before cells"
-report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/vt_setup_before.rpt
-report_checks -path_delay max -corner slow -fields {slew cap fanout} > $reports/vt_worst_before.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/vt_setup_before.rpt
+report_checks -path_delay max -fields {slew cap fanout} > $reports/vt_worst_before.rpt
 
 set guard [expr {$hold_guard * 1e-12}]
 set swapped {}
@@ -176,7 +187,7 @@ set log [open $reports/vt_swaps.txt w]
 puts $log "# Vt swaps of the stage, written by flow/vt_swap.tcl: round, tier, instance, old master, new master, hold slack before (ps)"
 
 for {set round 1} {$round <= $rounds} {incr round} {
-  set ends [find_timing_paths -path_delay max -corner slow -group_path_count $path_count \
+  set ends [find_timing_paths -path_delay max -group_path_count $path_count \
               -endpoint_path_count 1 -slack_max $setup_margin]
   if {[llength $ends] == 0} {
     puts "vt round $round: no path below the margin"
@@ -259,7 +270,7 @@ set hold_after [hold_figure]
 set floor [expr {min($hold_before, $guard)}]
 set reverted 0
 while {$hold_after < $floor} {
-  set pe [lindex [find_timing_paths -path_delay min -corner fast -group_path_count 1] 0]
+  set pe [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
   set back 0
   foreach pin [[$pe path] pins] {
     set cell [get_cells -quiet -of_objects $pin]
@@ -284,21 +295,22 @@ while {$hold_after < $floor} {
 lassign [setup_figures] wns_after count_after tns_after
 lassign [slvt_share] slvt_after cells_after
 puts "vt after: setup [ps $wns_after] ps at $count_after endpoints, [ps $tns_after] ps in all; hold [ps $hold_after] ps; [llength $swapped] cells swapped, $reverted put back for hold; SLVT $slvt_after of $cells_after cells"
-report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/vt_setup_after.rpt
-report_checks -path_delay max -corner slow -fields {slew cap fanout} > $reports/vt_worst_after.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/vt_hold_after.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/vt_setup_after.rpt
+report_checks -path_delay max -fields {slew cap fanout} > $reports/vt_worst_after.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/vt_hold_after.rpt
 
+if {$rounds == 0} {
+  # the check of a result at this corner
+  if {$wns_after < 0 || $hold_after < 0} {
+    error "vt: at the $corner corner setup [ps $wns_after] ps at $count_after endpoints, hold [ps $hold_after] ps"
+  }
+  exit 0
+}
 if {$hold_after < $floor} {
-  error "vt: hold [ps $hold_after] ps is below the guard and below its value before the stage"
+  error "vt: hold [ps $hold_after] ps is below the guard and below its value before the session"
 }
 if {$wns_after < 0} {
   error "vt: setup [ps $wns_after] ps at $count_after endpoints after the last round"
-}
-
-# With no rounds the script only times the database and checks it: the
-# stage runs it so on its own result, in a new session.
-if {$rounds == 0} {
-  exit 0
 }
 
 # Only masters changed: the route, fill and supply connections are the
