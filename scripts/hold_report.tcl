@@ -13,6 +13,19 @@ foreach library $::env([dict get {SS SLOW_LIB_FILES FF FAST_LIB_FILES} $corner])
 read_db $::env(ULM_HOLD_ODB)
 source $::env(ULM_ROOT)/flow/setup.tcl
 
+# Extracted parasitics where the database is routed, read before the SDC as
+# at sign-off: the SDC's port budgets count from the register nearest the
+# mean clock arrival, measured when the SDC is read. With the SDC read
+# first, that arrival came without wires, and hold at SS on an L2 fill
+# input read +18.7 ps where sign-off read +24.5 ps (ninth pass).
+set spef ""
+if {[info exists ::env(ULM_SPEF)]} {
+  set spef $::env(ULM_SPEF)
+}
+if {$spef ne ""} {
+  read_spef $spef
+}
+
 set ::clock_tree_built 1
 source $::env(ULM_HOLD_SDC)
 
@@ -26,10 +39,9 @@ if {$mode eq "shift"} {
 }
 set_propagated_clock [all_clocks]
 
-# extracted parasitics where the database is routed, else placement estimates
-if {[info exists ::env(ULM_SPEF)] && $::env(ULM_SPEF) ne ""} {
-  read_spef $::env(ULM_SPEF)
-} else {
+# placement estimates where the database is not routed; they need the
+# clocks of the SDC to tell clock nets apart
+if {$spef eq ""} {
   estimate_parasitics -placement
 }
 
