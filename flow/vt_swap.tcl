@@ -173,12 +173,22 @@ proc is_clock_cell {inst} {
 # sign-off modes hold it constant; its effect through the scan muxes stays,
 # so hold is also seen on the scan paths.
 set_false_path -from [get_ports scan_en]
-set hold_before [hold_figure]
-lassign [setup_figures] wns_before count_before tns_before
-lassign [slvt_share] slvt_before cells_before
-puts "vt before: setup [ps $wns_before] ps at $count_before endpoints, [ps $tns_before] ps in all; hold [ps $hold_before] ps; SLVT $slvt_before of $cells_before cells"
-report_checks -path_delay max -group_path_count 20 -format end > $reports/vt_setup_before.rpt
-report_checks -path_delay max -fields {slew cap fanout} > $reports/vt_worst_before.rpt
+
+# Prints the figures with a label and a note, writes the worst setup and
+# hold paths to the reports folder, and returns setup (worst, endpoints
+# below zero, their sum) and hold.
+proc state {label note} {
+  set hold [hold_figure]
+  lassign [setup_figures] wns count tns
+  lassign [slvt_share] slvt cells
+  puts "vt $label: setup [ps $wns] ps at $count endpoints, [ps $tns] ps in all; hold [ps $hold] ps;$note SLVT $slvt of $cells cells"
+  set reports $::reports
+  report_checks -path_delay max -group_path_count 20 -format end > $reports/vt_setup_$label.rpt
+  report_checks -path_delay max -fields {slew cap fanout} > $reports/vt_worst_$label.rpt
+  report_checks -path_delay min -group_path_count 20 -format end > $reports/vt_hold_$label.rpt
+  return [list $wns $count $tns $hold]
+}
+lassign [state before ""] wns_before count_before tns_before hold_before
 
 set guard [expr {$hold_guard * 1e-12}]
 set swapped {}
@@ -292,12 +302,8 @@ while {$hold_after < $floor} {
   incr reverted $back
   set hold_after [hold_figure]
 }
-lassign [setup_figures] wns_after count_after tns_after
-lassign [slvt_share] slvt_after cells_after
-puts "vt after: setup [ps $wns_after] ps at $count_after endpoints, [ps $tns_after] ps in all; hold [ps $hold_after] ps; [llength $swapped] cells swapped, $reverted put back for hold; SLVT $slvt_after of $cells_after cells"
-report_checks -path_delay max -group_path_count 20 -format end > $reports/vt_setup_after.rpt
-report_checks -path_delay max -fields {slew cap fanout} > $reports/vt_worst_after.rpt
-report_checks -path_delay min -group_path_count 20 -format end > $reports/vt_hold_after.rpt
+lassign [state after " [llength $swapped] cells swapped, $reverted put back for hold;"] \
+  wns_after count_after tns_after hold_after
 
 if {$rounds == 0} {
   # the check of a result at this corner
