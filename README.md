@@ -120,7 +120,7 @@ from a report, a review or a failing test:
 | `make test` | the test command: `signoff run signoff/ulm.toml --only lock,design,bench,coverage,mutants`, then the count of bench runs passed and failed |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks of the bench |
 | `make flow-ci` | synthesis, floorplan with scan flops, power grid and global placement with the chains stitched, the flow's own checks and `signoff run --early` |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco2`, `make final` | the flow stage by stage to GDS, with two ECO rounds on the routed database; each stage is redone when the contents of its inputs change |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco2`, `make vt`, `make final` | the flow stage by stage to GDS, with two ECO rounds on the routed database and a threshold-voltage ECO that changes no wire (`flow/vt_swap.tcl`); each stage is redone when the contents of its inputs change |
 | `make grt-probe` | one global route of `3_place.odb` with its congestion picture, to judge a placement |
 | `make signoff` | `make final`, then the whole `signoff run` and the project's own scripts; hours on 15 cores, outside CI. `RECORD=--record` writes the run's figures to `runs/signoff.csv` |
 | `make signoff "ULM_ECO_SKIP=reason"` | the same with the ECO stage passing the routed database on unrepaired, the reason printed and hashed into the stage's key; the release run and run 6a used it |
