@@ -9,13 +9,13 @@ The port behaviour is in the interface specification, and the design behind
 it is in the specification. This page is for the engineer who places the
 block in the compute unit.
 
-Unless a section says otherwise, every figure here comes from release
-1.0, the release run of commit 5c9716e (``6_final.odb``, sha256
-c0465fbbba71, runs/fifth_pass.rst), and the views built from it. Its
-routing is clean in DRC and LVS, but it is not signed off: setup at SS
-misses by 682.9 ps, hold at FF by 13.3 ps, and the netlist's ``scan_en``
-tree names each net as its buffer, so the netlist views of this release
-cannot be read by tools that require distinct names (see `Scan`_).
+Unless a section says otherwise, every figure here comes from the tenth
+pass (``6_final.odb``, sha256 72a0b4de1bab, runs/tenth_pass.rst), its
+sign-off run and the views built from it. The sign-off command passes it
+(``SIGNOFF PASS ulm``, 28 checks passed), with setup at SS met by 1.5 ps
+and hold at FF by 8.1 ps. Release 1.1 (commit a5a2ad7) is this database:
+``signoff run --release`` at that commit gives ``SIGNOFF PASS ulm`` with 29
+checks passed.
 
 Outline
 -------
@@ -77,20 +77,21 @@ Clock
 -----
 
 ``clk`` enters on M7 at x = 126.608 um on the south edge. Inside, a tree of
-SLVT buffers reaches 9,091 flops and the 32 macro clock pins. The table
+SLVT buffers reaches 9,523 flops and the 32 macro clock pins. The table
 gives the late rising arrival at those sinks, from ``make clock-report`` on
-the release database with the flow's SPEF.
+the tenth pass's database with the flow's SPEF.
 
 ====== ========= ========= ======= ======= ===================
 corner earliest  mean      latest  skew    limit (insertion,
        (ps)      (ps)      (ps)    (ps)    skew)
 ====== ========= ========= ======= ======= ===================
-SS     217.1     258.5     309.6   92.5    350 ps, 80 ps
-FF     149.7     175.5     222.9   73.2    350 ps, 80 ps
+SS     205.7     232.8     262.0   56.3    350 ps, 80 ps
+FF     138.0     155.2     180.9   42.9    350 ps, 80 ps
 ====== ========= ========= ======= ======= ===================
 
-The skew misses its limit at SS, which is an open item of the block. The per-bank arrivals are in ``runs/clock_report``. These are
-late arrivals with the 5% derate and the SDC's driver on ``clk``, so they
+Both corners meet the limits. The per-bank arrivals are in
+``runs/clock_report``; the banks' clock pins lie within the flops' spread
+(229.2 to 241.8 ps at SS). These are late arrivals with the 5% derate and the SDC's driver on ``clk``, so they
 lie above the model's nominal figures below.
 
 The Liberty model carries the clock latency inside its arcs. Every setup
@@ -105,8 +106,8 @@ arrival at the registers.
 corner mean register     shortest tree path      longest tree path
        arrival (ps)      (ps, rise and fall)     (ps, rise and fall)
 ====== ================ ======================= =======================
-SS     226.3            184.6, 197.7            281.2, 297.4
-FF     156.5            130.5, 137.2            205.5, 222.8
+SS     202.0            172.7, 184.6            235.7, 250.9
+FF     137.5            119.5, 124.4            165.4, 175.5
 ====== ================ ======================= =======================
 
 These model figures are nominal and taken from an ideal ``clk`` pin (see
@@ -133,9 +134,11 @@ interface           edge   input delay (ps)  output delay (ps)
 =================== ====== ================= ====================
 
 The minimum delay is 0 everywhere. At SS, for example, the registers see
-``clk`` 226.3 ps after the pin, so an ``oc_`` input launched from the
-parent's edge must be at its pin by 226.3 + 375 = 601.3 ps after that edge
-reaches the block's ``clk`` pin, and must not change before 226.3 ps. The
+``clk`` 202.0 ps after the pin in the model, so an ``oc_`` input launched
+from the parent's edge must be at its pin by 202.0 + 375 = 577.0 ps after
+that edge reaches the block's ``clk`` pin, and must not change before
+202.0 ps. The tightest input in the tenth pass's sign-off run is
+``lsu_req_valid``, which meets its 420 ps budget by 1.5 ps at SS. The
 block's own constraints assume a ``BUFx2_ASAP7_75t_L`` driving every input
 and 5 fF on every output.
 
@@ -163,13 +166,14 @@ on M1 and M2.
 The specification allows the block a static IR drop of 2% per rail (14 mV
 at 0.7 V), measured from its own M9 pins. In a hierarchy the drops of the
 levels add up, so the compute unit's grid up to these pins must fit its own
-share on top of the block's. On the release database the project's own
-analysis (``make ir-check``, fed at the 12 M9 pin shapes of each net, 1.8
-mW a macro and 46.2 mW in the cells) reads 1.55% (10.9 mV) on VDD and
-2.06% (14.4 mV) on VSS, so VSS is 0.06 points over the block's share. The
-sign-off command's own IR check did not run on the release (see `Scan`_),
-so the block's share is not yet fixed. The block draws about 100 mA at 0.7 V
-under the sustained workload by the specification's estimate.
+share on top of the block's. The sign-off run's IR check, fed at the 12 M9
+pin shapes of each net with each bank at its own Liberty power on the
+workload, reads 1.26% (8.81 mV) on VDD and 1.77% (12.4 mV) on VSS. The
+project's own analysis (``make ir-check``) at the requirements' 1.8 mW a
+bank, with the cells at the sign-off run's 37.2 mW, reads 1.56% (10.9 mV) on VDD and 1.59% (11.1 mV) on VSS. The
+block takes 134.2 mW at TT on the sustained workload (sign-off power
+check, ``test=workload``), about 190 mA at 0.7 V: 97.0 mW in the banks by
+their Liberty and 37.2 mW in the cells.
 
 Keep-outs and blockages
 -----------------------
@@ -207,12 +211,12 @@ Scan
 
 The block has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]`` on the
 west edge. They were stitched after placement, so they exist only in the
-layout netlist, and the RTL ties ``scan_out`` low. The release has
-9,091 scan flops, none outside a chain, and each chain holds 284 or 285
+layout netlist, and the RTL ties ``scan_out`` low. The tenth pass has
+9,523 scan flops, none outside a chain, and each chain holds 297 or 298
 flops (``make floorplan-check``). The shift simulation (``make scan-sim``)
-did not run on the release: its chain checker stops on an ``assign``
-statement of the netlist, which it does not handle. ASAP7's scan flop has only an inverted output, so a chain may invert
-its data. The test patterns must come from the netlist view.
+shifts through all 32 chains of the final netlist and passes. ASAP7's scan flop has only an inverted output, so a
+chain may invert its data. The test patterns must come from the netlist
+view.
 
 ``scan_en`` is high during shift and low in functional operation. It opens
 every clock gate, and it holds the macros' read and write enables low, so
@@ -223,28 +227,25 @@ since both hold ``scan_en`` constant. The tester must therefore let it
 settle after each change before the next rising edge of ``clk``. The clock
 report in shift mode measures the delay from the port.
 
-The second pass, on its routed database, still had repair's chain of about
-70 buffers. The release has the tree, and its figures are from ``make
-clock-report`` on the release database with the flow's SPEF. In the
-release the tree names each of its 350 nets as the buffer that drives it
-(``scan_en_tree_1_0`` is a cell and a net), and its buffers' supply pins
-are on no net in the database. A
-netlist tool that requires distinct names rejects ``ulm.v``. The flow is
-fixed after the release (nets named ``<buffer>_net``), and the next
-release's views will carry the fix.
+The figures are from ``make clock-report`` on the tenth pass's database
+with the flow's SPEF. The tree's nets are named ``<buffer>_net``, so no
+name in ``ulm.v`` is both a cell and a net (a scan of the netlist's wire
+and instance names found none). Release 1.0 named each net as its
+buffer, and its ``ulm.v`` could not be read by tools that require
+distinct names.
 
 =============================================== ============== ==============
 item                                            SS             FF
 =============================================== ============== ==============
-``scan_en`` to its latest SE pin, second pass   3,310.4 ps     1,877.6 ps
-``scan_en`` to its latest SE pin, release       197.5 ps       112.0 ps
-``scan_en`` to its earliest SE pin, release     163.3 ps       94.0 ps
+``scan_en`` to its latest SE pin (late)         373.9 ps       256.9 ps
+``scan_en`` to its earliest SE pin (early)      240.9 ps       145.6 ps
 time ``scan_en`` must stay stable after an edge to be measured to be measured
 shift clock                                     10 ns          10 ns
 =============================================== ============== ==============
 
-With the tree, a change of ``scan_en`` needs under 0.2 ns at SS plus the SE
-pin's setup time before the next edge, well inside a 10 ns shift cycle.
+A change of ``scan_en`` reaches all 10,157 SE pins within 0.4 ns at SS;
+with the SE pin's setup time before the next edge it stays well inside a
+10 ns shift cycle.
 
 Hand-off views
 --------------
@@ -305,7 +306,7 @@ Checks
 ^^^^^^
 
 ========= ======================================= ============================
-view      checked against                         result on the release
+view      checked against                         result on the tenth pass
 ========= ======================================= ============================
 LEF       read into a fresh database with the     pass: 3,675 signal pins,
           kit's technology LEF. Pins against the  VDD and VSS 12 shapes each
@@ -313,12 +314,11 @@ LEF       read into a fresh database with the     pass: 3,675 signal pins,
           an edge), outline against the frozen
           die, obstructions on M1 to M7, supply
           pins on M9 only
-Liberty   the model in a wrapper driven at the    fail at SS and FF: scan
-          port budgets, against flat OpenSTA      output setup 20.1 ps (SS)
-          timing of ``ulm.v`` with the same SPEF  and 17.5 ps (FF) outside the
-                                                  allowance, tolerance 12 ps;
-                                                  every other group within
-          and SDC, per interface and direction
+Liberty   the model in a wrapper driven at the    pass at SS and FF: the
+          port budgets, against flat OpenSTA      largest difference outside
+          timing of ``ulm.v`` with the same SPEF  the allowance is 7.4 ps at
+          and SDC, per interface and direction    SS and 6.0 ps at FF,
+                                                  tolerance 12 ps
 netlist   ``ulm.v`` is the flat netlist of the    read and linked.
           Liberty check and the LEF check's       ``ulm_physical.v`` is not
           reference                               read back

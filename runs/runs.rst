@@ -33,6 +33,8 @@ probe E [9]           global route   -78.7    -2,092   1.5   0        --      --
 eighth pass, 1st [10] GDS, ECO       -12.7    -38      -18.9 0        0       94,749 12,465.0
 eighth pass, 2nd [10] GDS, 2 ECOs    -8.8     -33      2.4   0        0       94,780 12,467.3
 ninth pass [11]       GDS, 2 ECOs    -13.7    -80      8.1   0        0       97,941 12,706.0
+tenth pass [12]       GDS, 2 ECOs,   +1.5     0        8.1   0        0       97,941 12,706.0
+                      vt
 ===================== ============== ======== ======== ===== ======== ======= ====== ===============
 
 [1] stopped after 23 congestion rounds at the platform's 25% layer
@@ -128,3 +130,10 @@ pending) with the flow of the eighth pass, laid out from synthesis, and
 the sign-off run at 56b1d3d. Timing and hold are the sign-off run's as in
 [5]. Global routing read +30.6 ps after its repair (``scan_en`` held low)
 and the route -37.2 ps before the ECO.
+
+[12] the tenth pass (runs/tenth_pass.rst): the ninth pass's routed
+database with the ``vt`` stage of 7e80604, which gave 150 cells on the
+slowest setup paths their SLVT flavor and changed no wire, and the
+sign-off run at df3256f (SIGNOFF PASS). Timing and hold are the sign-off
+run's as in [5]; the worst setup path is ``lsu_req_valid`` to an LSU clock
+gate's enable.

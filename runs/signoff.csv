@@ -8,8 +8,8 @@ ulm,excepted_endpoints,0
 ulm,exceptions,2
 ulm,hold_slack_ns,0.008062
 ulm,period_ns,0.937
-ulm,power_mw,134.234
-ulm,setup_slack_ns,-0.013683
+ulm,power_mw,134.249
+ulm,setup_slack_ns,0.001526
 ulm,synth_cells,74529
 ulm,timed_endpoints,47286
 ulm,wire_length_um,1.25685e+06

@@ -9,22 +9,23 @@ bank arbiter and request crossbar, the return crossbar, and the cache tags
 with their fill path. The block is built flat in ASAP7 as level `ulm`, with
 one clock `clk` at 1.067 GHz (937 ps) and the modes `func` and `shift`.
 
-**Release 1.0 is commit `5c9716e`, and it is not signed off** (release
-run: runs/fifth_pass.rst, `SIGNOFF FAIL`, 13 checks passed; its hand-off
-views and `doc/integration.rst` are that run's). The newest full run is the
-**ninth pass** (runs/ninth_pass.rst): the RTL of `e667036`, in which a
-configure packet completes only once no cache entry at or above the new
-limit is pending, laid out from synthesis with the flow of the eighth pass
-(`84761c5`, two ECO rounds) in a clean clone at 14 threads, and checked
-by `make signoff` at `56b1d3d`. It is not signed off:
-`SIGNOFF OPEN ulm (not signed off)`, 27 checks passed and none
-failed, with slack open. Setup at SS misses by 13.7 ps on 11 endpoints.
-Hold, slew, capacitance, power and static IR drop pass. The eighth pass
-(`84761c5`, runs/eighth_pass.rst) is kept as the column to compare.
+**The tenth pass is signed off: `SIGNOFF PASS ulm`, 28 checks passed**
+(runs/tenth_pass.rst, `make signoff` at `df3256f`). It is the ninth pass's
+routed database (the RTL of `e667036`, laid out from synthesis with two
+ECO rounds, runs/ninth_pass.rst) with one more flow stage, `vt`, which
+gives 150 cells on the slowest setup paths their SLVT flavor. The flavors
+share outline, pins and obstructions, so no cell moved and no wire was
+drawn again. Setup at SS went from -13.7 ps on 11 endpoints to +1.5 ps;
+hold, slew, capacitance, power and static IR drop pass as before.
+**Release 1.1 is commit `a5a2ad7`**: `signoff run --release` at that
+commit on the tenth pass's database gives `SIGNOFF PASS ulm` with 29
+checks passed (35 min 12 s at 8 jobs), and the hand-off views and
+`doc/integration.rst` are the tenth pass's. Release 1.0 (commit `5c9716e`,
+runs/fifth_pass.rst) was not signed off.
 
-![ulm, ninth pass GDS](runs/ulm_route.png)
+![ulm, tenth pass GDS](runs/ulm_route.png)
 
-The picture is the GDS of the ninth pass (`make route-picture`, scaled):
+The picture is the GDS of the tenth pass (`make route-picture`, scaled):
 the bank row of 16 macros in the north half, standard cells around it.
 
 ## Targets and results
@@ -34,37 +35,38 @@ extracted parasitics, then the project's own checks. Bench figures come
 from the same sign-off runs. Timing is at SS (0.63 V, 100 C), TT and FF
 with 5% OCV and the specification's uncertainty.
 
-| target | specification | eighth pass, `84761c5`, two ECO rounds | ninth pass, `e667036` laid out, signed off at `56b1d3d` | status |
+| target | specification | ninth pass, `e667036` laid out, sign-off run at `56b1d3d` | tenth pass, the ninth with the `vt` stage, sign-off run at `df3256f` | status |
 | --- | --- | --- | --- | --- |
 | sustained mix (cycles per mix) | 2.0 at most | 2.00 | 2.00 | met (bench `test=workload`) |
 | conflict-free register read latency | 7 cycles at most | 5 in every run | 5 in every run | met |
-| bench | every run passes | 12 runs, 15 of 15 items | 12 runs, 15 of 15 items, with the configure cases in `test=model_cache` | met |
-| bench coverage | 90% of lines and branches | 99.35% / 98.99% | 99.36% / 99.00% | met |
-| bench mutants | 85% of all, 70% in control | 100% and 100% (with the extra bench) | 30 of 30 and 20 of 20 (with the extra bench; 96.7% and 95.0% by the design's own bench) | met |
+| bench | every run passes | 12 runs, 15 of 15 items, with the configure cases in `test=model_cache` | 12 runs, 15 of 15 items | met |
+| bench coverage | 90% of lines and branches | 99.36% / 99.00% | 99.36% / 99.00% | met |
+| bench mutants | 85% of all, 70% in control | 30 of 30 and 20 of 20 (with the extra bench; 96.7% and 95.0% by the design's own bench) | 30 of 30 and 20 of 20 (with the extra bench); 96.7% and 95.0% by the design's own bench in the release run | met |
 | outline | frozen die 253.260 x 126.630 um (32,070.3 um2) | as frozen | as frozen | met (`make floorplan-check`) |
-| SLVT share | at most 25% of cells | -- | 15,354 of 97,941 cells (15.7%) | met (`make floorplan-check`) |
-| scan | every flop on one of 32 chains, shift passes | 9,523 flops on 32 chains; `make scan-sim` passes | 9,523 flops on 32 chains; `make scan-sim` passes on the final netlist | met |
-| reset, four-state | no control output unknown after reset | pass | pass (15 control outputs, 46 checks) | met (`make xreset-sim`) |
-| cells | about 50,000 in the requirements; the specification plans about 94,000 from the units' own count; the limit's ceiling 100,000 | 94,780 placed | 97,941 placed (74,545 cells with 9,524 flops in synthesis) | about the specification's plan, under the ceiling; **missed** against the requirements' 50,000 |
-| routing | no overflow, no violation | global route 0 overflows; detailed route 0 violations after 8 rounds; each ECO round's route 0 | global route 0 overflows (14.6 min with its repair); detailed route 0 violations after 8 rounds (53 min); each ECO round's route of every net 0 (9 rounds each) | met; sign-off routing, DRC and LVS pass |
-| setup at SS | met | **-8.8 ps**, 7 of 22,001 endpoints (LSU line lookup); TT +79.2, FF +108.5 | **-13.7 ps**, 11 of 21,984 endpoints, 80.1 ps in all (LSU line pick); TT +103.9, FF +149.5 | **missed** |
-| hold | met at SS and FF | FF +2.4 ps, TT +6.9, SS +14.6 | FF +8.1 ps, TT +16.6, SS +24.5 (sign-off, both modes); `make hold-report` FF +8.1 ps, SS +18.7 ps | met |
-| hold buffers | under 10% of cell area | 14,595, 8.53% of 12,467.0 um2 | 15,308, 8.78% of 12,705.7 um2 | met |
-| clock insertion and skew | 350 ps and 80 ps at most, both modes | SS 262.6 / 57.6 ps; FF 179.2 / 41.6 ps | SS 262.0 / 56.3 ps; FF 180.9 / 42.9 ps (flops; banks within them) | met (`make clock-report`) |
-| clock pin slew, port register skew | 60 ps at TT; the limit's skew | 36.7 ps; 26.0 ps | 43.3 ps; 21.5 ps | met (`signoff` clocks) |
-| electrical | Liberty slew and capacitance limits; a buffer at each port | slew 17 pins at SS (worst 0.354 ns); capacitance and port buffers pass | no slew or capacitance violation at any corner (worst SS slew 0.296 ns against 0.320); port buffers pass | met |
-| power | reported at the workload | not run (the limits' `macro_mw = 0.0` stopped the check) | 134.2 mW at TT on `test=workload`: the banks 97.0 mW by their Liberty, the cells 37.2 mW (clock 9.0 mW, leakage 2.4 mW) | reported (`signoff` power) |
-| static IR drop | 2% per rail taking 1.8 mW a bank | own analysis at 1.8 mW a bank: VDD 1.53%, VSS 1.66%; the sign-off check did not run | sign-off, each bank at its Liberty power: VDD 1.26%, VSS 1.77%; own analysis at 1.8 mW a bank with the cells at the sign-off power: VDD 1.56%, VSS 1.59% | met (`signoff` ir) |
-| `scan_en` latency | stated for the tester | 283.3 to 384.1 ps at SS (late) | 278.4 to 373.9 ps at SS (late), 167.7 to 256.9 ps at FF (late), runs/clock_report | stated (`make clock-report`) |
-| hand-off views | GDS, LEF, Liberty with clock latency, netlist, SPEF, SDC, pin order | built; `make views-check` passes | not built from this run | open for this run |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 passed, none failed | SIGNOFF OPEN, 27 passed, none failed; open: slack | **open** |
+| SLVT share | at most 25% of cells | 15,354 of 97,941 cells (15.7%) | 15,504 of 97,941 cells (15.8%) | met (`make floorplan-check`) |
+| scan | every flop on one of 32 chains, shift passes | 9,523 flops on 32 chains; `make scan-sim` passes on the final netlist | 9,523 flops on 32 chains of 297 or 298; `make scan-sim` passes on the final netlist | met |
+| reset, four-state | no control output unknown after reset | pass (15 control outputs, 46 checks) | pass (15 control outputs, 46 checks) | met (`make xreset-sim`) |
+| cells | about 50,000 in the requirements; the specification plans about 94,000 from the units' own count; the limit's ceiling 100,000 | 97,941 placed (74,545 cells with 9,524 flops in synthesis) | 97,941 placed (the same cells) | about the specification's plan, under the ceiling; **missed** against the requirements' 50,000 |
+| routing | no overflow, no violation | global route 0 overflows (14.6 min with its repair); detailed route 0 violations after 8 rounds (53 min); each ECO round's route of every net 0 (9 rounds each) | the ninth pass's route, unchanged by the `vt` stage (every routed net's wire checked against the one read) | met; sign-off routing, DRC and LVS pass |
+| setup at SS | met | **-13.7 ps**, 11 of 21,984 endpoints, 80.1 ps in all (LSU line pick); TT +103.9, FF +149.5 | +1.5 ps (`lsu_req_valid` to an LSU clock gate's enable); the line pick +11.6 ps by the stage's view; TT +103.9, FF +149.5 | met |
+| hold | met at SS and FF | FF +8.1 ps, TT +16.6, SS +24.5 (sign-off, both modes); `make hold-report` FF +8.1 ps, SS +18.7 ps | FF +8.1 ps, TT +16.6, SS +24.5 (sign-off, both modes); `make hold-report` in the functional mode FF +8.1 ps, SS +24.5 ps, now equal to sign-off; in shift, with `scan_en` freed, FF +6.5 ps and SS +17.7 ps on L2 fill inputs | met |
+| hold buffers | under 10% of cell area | 15,308, 8.78% of 12,705.7 um2 | 15,308, 8.78% of 12,705.7 um2 | met |
+| clock insertion and skew | 350 ps and 80 ps at most, both modes | SS 262.0 / 56.3 ps; FF 180.9 / 42.9 ps (flops; banks within them) | SS 262.0 / 56.3 ps; FF 180.9 / 42.9 ps (flops; banks within them) | met (`make clock-report`) |
+| clock pin slew, port register skew | 60 ps at TT; the limit's skew | 43.3 ps; 21.5 ps | 43.3 ps; 21.5 ps | met (`signoff` clocks) |
+| electrical | Liberty slew and capacitance limits; a buffer at each port | no slew or capacitance violation at any corner (worst SS slew 0.296 ns against 0.320); port buffers pass | the same | met |
+| power | reported at the workload | 134.2 mW at TT on `test=workload`: the banks 97.0 mW by their Liberty, the cells 37.2 mW (clock 9.0 mW, leakage 2.4 mW) | 134.2 mW at TT on `test=workload` | reported (`signoff` power) |
+| static IR drop | 2% per rail taking 1.8 mW a bank | sign-off, each bank at its Liberty power: VDD 1.26%, VSS 1.77%; own analysis at 1.8 mW a bank with the cells at the sign-off power: VDD 1.56%, VSS 1.59% | sign-off: VDD 1.26%, VSS 1.77%; own analysis at 1.8 mW a bank with the cells at the sign-off power: VDD 1.56%, VSS 1.59% | met (`signoff` ir) |
+| `scan_en` latency | stated for the tester | 278.4 to 373.9 ps at SS (late), 167.7 to 256.9 ps at FF (late), runs/clock_report | 278.4 to 373.9 ps at SS (late), 167.7 to 256.9 ps at FF (late), runs/clock_report | stated (`make clock-report`) |
+| hand-off views | GDS, LEF, Liberty with clock latency, netlist, SPEF, SDC, pin order | not built from this run | built; `make views-check` passes (LEF; Liberty at SS and FF within the 12 ps tolerance) and `make views-check-fails` shows each check failing on a damaged copy | met |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed, none failed; open: slack | **SIGNOFF PASS**, 28 passed | **met** |
 
-The ninth pass changes only the allocator's configure completion, which
-adds a wait state and a compare of each tag entry against the limit. The
-flow, unchanged, ended 5 ps further from the clock at SS than the eighth
-pass, on the LSU line pick that the eighth pass also missed: the first ECO
-round repaired it to +10.6 ps by its own view, and its route of every net
-left -42.2 ps for the second round.
+The `vt` stage times one corner a session with parasitics extracted from
+the route, read before the SDC as at sign-off, and its view of the ninth
+pass's database equalled sign-off's (setup -13.7 ps on 11 endpoints and
+80.1 ps in all at SS, hold +24.5 ps at SS and +8.1 ps at FF). A first
+trial that extracted inside the session that writes the database lost
+the detailed router's patches and failed drc, lvs and routing at sign-off
+(runs/tenth_pass.rst).
 
 ## What is closed and what is open
 
@@ -77,26 +79,29 @@ buffer at every scan output and the shift simulation on the final netlist,
 the frozen outline, routing (clean global and detailed routes, and clean
 routing, DRC and LVS in the sign-off run), the clock tree (insertion, skew,
 pin slew and port skew), the flow's stages to GDS with two ECO rounds that
-repair hold, setup and slew on the routed database, hold at SS and FF in
-both modes, slew and capacitance, the sign-off power and static IR drop
-checks, the hand-off view scripts with their read-back checks, the pin
-order (`doc/pin_order.txt`), and the clock and hold report summaries
-(`runs/clock_report/`, `runs/hold_report/`, from the ninth pass).
+repair hold, setup and slew on the routed database and the `vt` stage,
+setup and hold at SS, TT and FF in both modes, slew and capacitance, the
+sign-off power and static IR drop checks, the hand-off views with their
+read-back checks, the pin order (`doc/pin_order.txt`), and the clock and
+hold report summaries (`runs/clock_report/`, `runs/hold_report/`); all
+from the tenth pass.
 
-Open, in the order we expect to take them (signoff/pending lists each
-with its figure):
+Open, in the order we expect to take them (signoff/pending lists the
+project's own row):
 
-- Setup at SS, -13.7 ps on 11 endpoints (80.1 ps in all): the LSU's line
-  pick (`remaining` to `line_lanes`), limited by logic depth. Each ECO
-  round routes every net again, and that moves paths it did not change:
-  the first round's repair to +10.6 ps read -42.2 ps after its route.
 - Cells: 97,941 against the requirements' 50,000 (specification, Cells).
+- The worst setup path is `lsu_req_valid` to the LSU address clock gates'
+  enable, +1.5 ps at SS, and its path is all SLVT already.
+- The ECO rounds (`flow/eco.tcl`) read the SDC before the parasitics, the
+  order in which the `vt` stage's first trial read a port path 10.8 ps
+  better than sign-off. Changing it changes the ECO stages' inputs, so it
+  waits for the next layout.
+- The hold report's shift mode, which frees `scan_en`, reads below
+  sign-off on L2 fill data inputs (FF +6.5 ps against +8.1 ps); the reason
+  was not looked into (runs/tenth_pass.rst).
 - The two clock gate mutants survive the design's own bench, which is what
   counts at a release; the extra bench's check kills both
   (`doc/design_review.rst`).
-- The hand-off views were not built from the ninth pass, and
-  `doc/integration.rst` still gives the release run's figures (clock
-  latency, port timing, `scan_en` latency).
 
 ## RTL freeze
 
