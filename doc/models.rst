@@ -440,8 +440,11 @@ Decisions
 The models needed these rules. The specification already has the
 configure rule, and the others should go into it.
 
-- A lookup does not match a pending entry that carries drop-on-fill. A
-  load waiting for such an entry waits for its fill, then misses.
+- In the model, a lookup does not match a pending entry that carries
+  drop-on-fill, and a load waiting for such an entry waits for its fill,
+  then misses. The RTL matches such an entry and waits for its fill, then
+  misses (specification, Invalidate, shrink and growth), with the same
+  result at the ports.
 - L2 performs every store request that it took in before the link went
   down, in order and before any later request of the block. The interface
   says only that L2 drops the outstanding misses.
