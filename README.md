@@ -138,8 +138,7 @@ from a report, a review or a failing test:
 | `make model` | both Murphi models (needs the Debian package `rumur`; not part of CI) |
 
 `.ci/run` runs `make test` and `make flow-ci`, and passed on a clean
-clone of `25050fe` with an empty HOME in 16 min 16 s on 15 cores, with the
-ninth pass's detailed route running beside it. Build results go to
+clone of `b32c31d` with an empty HOME in 13 min 29 s on 15 cores. Build results go to
 `build/`, which can be a link to a cache folder.
 
 ## Tools
